@@ -5,7 +5,7 @@ The block is a 2:1 box of width W and height H, less the host-DMA notch from 0.6
 
 - ``floorplan.tcl`` sizes the outline before the rows are made.
 - ``notch.tcl`` cuts the rows at the notch and blocks it for cells and routing.
-- ``macros.tcl`` places the 38 macros, and ``pins.tcl`` then places the pins on the edges that the macros leave free.
+- ``macros.tcl`` places the macros (32 at three lanes), and ``pins.tcl`` then places the pins on the edges that the macros leave free.
 - ``pdn.tcl`` defines the power grid.
 
 The seven-layer technology (M1 to M7) is made by ``flow/platform/make_platform.tcl`` from the installed ASAP7 platform. It only removes V7, M8, V8 and M9, together with V9 and Pad, which would otherwise sit directly on M7. The layers go from the technology LEF, the track and RC scripts, the extraction rules and the KLayout technology and layer properties. Every other file of the platform is linked, so the kit's decks apply unchanged.
@@ -52,7 +52,7 @@ Rows are cut 1.08 um short of the notch, and a hard placement blockage covers th
 Macros
 ------
 
-Every macro has its signal pins on its west edge (M4) and horizontal M4 supply stripes. Macros therefore stand in R0 or MY only, in mirrored pairs, MY on the left and R0 on the right, facing a shared 8 um pin channel. Pairs stand back to back, so no channel is closed by a neighbour. The script finds each macro by its master and its instance path, whatever the separator, and stops if any of the 38 is missing or unknown.
+Every macro has its signal pins on its west edge (M4) and horizontal M4 supply stripes. Macros therefore stand in R0 or MY only, in mirrored pairs, MY on the left and R0 on the right, facing a shared 8 um pin channel. Pairs stand back to back, so no channel is closed by a neighbour. The script finds each macro by its master and its instance path, whatever the separator, takes the lane count from the netlist, and stops if any expected macro is missing or unknown.
 
 The pins lie on M4 tracks in y. In x, each macro's pin edge stands 6 nm outside an M5 track and 3 to 9 nm outside an M3 track, which meet every 0.144 um. Where a track runs over the pin itself, the router drops its via there, and the via's M4 enclosure comes within 24 nm of the macro's own M4 supply stripes, which start 48 nm inside the edge.
 
@@ -62,17 +62,17 @@ The pins lie on M4 tracks in y. In x, each macro's pin edge stands 6 nm outside 
    * - Group
      - Place
      - Reason
-   * - Lane 0 and 1 staging (12), three pairs a lane
+   * - Staging of the first half of the lanes, rounded up (lanes 0 and 1, 12 macros), three pairs a lane
      - along the north edge of the upper leg, from the west edge
      - Lane logic lies below the row, between read data from the hub and the merge at the west edge.
-   * - Lane 2 and 3 staging (12)
+   * - Staging of the other lanes (lane 2, 6 macros)
      - along the south edge of the lower left, from the west edge
      - The same, with the lane logic above the row.
    * - Queue context (4), two stacked pairs
      - at the end of the south row, on a 6.48 um pin strip
      - Doorbell, registers, walk and commit all reach it, next to the south pins.
    * - Avail prefetch (1), MY
-     - between the lane rows, across 0.5 H, over the backs of lane 3's second and third pairs
+     - between the lane rows, across 0.5 H, over the backs of the last lower lane's second and third pairs (lane 2 at three lanes)
      - At 84 um it needs the full height, and there it closes no channel. Its pins face the doorbell logic and the queue context.
    * - Window (4) and shadow state (2), three pairs
      - along the south edge of the lower right, ending at the east edge

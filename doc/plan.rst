@@ -1,7 +1,7 @@
 Plan
 ====
 
-``vtx`` is the virtio-net transmit engine of the DPU network-emulation tile, one for each 400 GbE port. It takes doorbells for 256 split virtqueues, prefetches their avail-ring heads, walks each descriptor chain into a shared window and reads the frame data from host memory over a 512-bit AXI4 master. Each transmit lane reorders the read data in its staging buffer, strips the 12-byte virtio-net header, inserts the partial checksum and passes whole frames to the merge, which drives the 512-bit AXI4-Stream to the switch pipeline. For each frame the block writes a used entry for the guest, a packed-format copy into the hypervisor's shadow ring and the used index, and marks the guest pages that it wrote in a dirty bitmap. It is closed flat on ASAP7 cut to seven metal layers (M1 to M7), at 1.4 GHz, with about 78,000 placed cells and 38 SRAM macros at four lanes.
+``vtx`` is the virtio-net transmit engine of the DPU network-emulation tile, one for each 400 GbE port. It takes doorbells for 256 split virtqueues, prefetches their avail-ring heads, walks each descriptor chain into a shared window and reads the frame data from host memory over a 512-bit AXI4 master. Each transmit lane reorders the read data in its staging buffer, strips the 12-byte virtio-net header, inserts the partial checksum and passes whole frames to the merge, which drives the 512-bit AXI4-Stream to the switch pipeline. For each frame the block writes a used entry for the guest, a packed-format copy into the hypervisor's shadow ring and the used index, and marks the guest pages that it wrote in a dirty bitmap. It is closed flat on ASAP7 cut to seven metal layers (M1 to M7), at 1.4 GHz, with about 78,000 placed cells. It holds 32 SRAM macros at the three lanes that we build (38 at four).
 
 The behaviour at the ports and registers is specified in Interface, and the boundaries between units in Unit interfaces. This page gives the structure, the clocking, the floorplan and the budgets behind them.
 
@@ -29,12 +29,12 @@ Clocks and modes
 
 The two clocks are asynchronous to each other. Everything runs on ``clk_core`` except the register port and its end of the register handshake, which run on ``clk_reg``. Register accesses cross to the core by a toggle handshake through two-flop synchronizers (``vtx_sync``), with the request and answer words held stable until the toggle has been seen. Setup must be met at SS (0.63 V, 100 C) and hold at both SS and FF, with the uncertainties of the sign-off limits and 5% OCV.
 
-Both clock ports are driven in ``shift``. There are 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``clk_reg``. Each chain stays in one clock domain, so no lockup latch is needed. ASAP7 has no scan flop with an asynchronous reset, so no flop outside the four reset synchronizers has one, and the synchronizer flops stay out of the chains. While ``scan_mode`` is high the synchronized resets are held inactive, so the shift clock reaches every flop unhindered. The scan ports are present in the RTL with ``scan_out`` tied low. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. ``scan_en`` is driven through a buffer tree.
+Both clock ports are driven in ``shift``. There are 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``clk_reg``. Each chain stays in one clock domain, so no lockup latch is needed. ASAP7 has no scan flop with an asynchronous reset, so no flop outside the five reset synchronizers has one, and the synchronizer flops stay out of the chains. While ``scan_mode`` is high the synchronized resets are held inactive, so the shift clock reaches every flop unhindered. The scan ports are present in the RTL with ``scan_out`` tied low. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. ``scan_en`` is driven through a buffer tree.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. Each is synchronized into both domains, so there are four synchronizers (``u_core_reset_sync``, ``u_core_reset_sync_reg``, ``u_reg_reset_sync``, ``u_reg_reset_sync_core``). Each is two flops with asynchronous assertion and release after two edges of its clock. The synchronous reset of every unit is taken from them.
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is synchronized into both domains, and ``rst_core_n`` has a second synchronizer on ``clk_core`` that drives only the port gates, so there are five (``u_core_reset_sync``, ``u_port_reset_sync``, ``u_core_reset_sync_reg``, ``u_reg_reset_sync``, ``u_reg_reset_sync_core``). Each is two flops with asynchronous assertion and release after two edges of its clock, except the port copy, which has three. The two copies on ``clk_core`` may resolve the same release a cycle apart, and the third flop keeps a port gate from opening before the units behind it leave reset. The synchronous reset of every unit is taken from them.
 
 .. list-table::
    :header-rows: 1
@@ -54,18 +54,20 @@ Resets
 
 Either reset clears both ends of the toggle handshake. If one end alone were cleared, the core could repeat the last access or run one that nobody issued, and the register side could see a false acknowledge. A core reset is a device reset, because neither AXI4 nor the stream can abort a transfer in flight. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. Indices, bases and shadow state live in SRAM, which no reset reaches, so software programs each queue again before it enables it. The rules as seen at the ports are given in Interface, Resets.
 
-Every ``valid`` and ``ready`` output of the core domain (``db_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``tx_axis_tvalid``) is gated after its port register by the synchronized core reset. That reset asserts without a clock, so no port takes or offers a transfer from the first moment of a reset, even though the port register itself is only cleared at the next edge. On the register side ``reg_ack`` is likewise held low while ``rst_reg_n`` is low.
+Every ``valid`` and ``ready`` output of the core domain (``db_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``tx_axis_tvalid``) is gated after its port register by the port copy of the synchronized core reset. That reset asserts without a clock, so no port takes or offers a transfer from the first moment of a reset, even though the port register itself is only cleared at the next edge. On the register side ``reg_ack`` is likewise held low while ``rst_reg_n`` is low.
 
-The minimum low time is the same for both resets. It must let every synchronizer fed by the reset see it, including the one in the other domain, and give every synchronous reset at least one edge. Both clocks must therefore run while a reset is low.
+The minimum low time is the same for both resets. Both clocks must run while a reset is low.
+
+- Every synchronizer asserts without a clock, and holds its reset for at least two more edges of its own clock after the input rises. Every flop with a reset clears at one edge, so the pipelines need no time beyond that. The dirty table, which no reset reaches, is written empty in 128 cycles after the release.
+- The handshake sets the length. A reset clears the register end's request toggle at the next ``clk_reg`` edge and the core end's acknowledge toggle at the next ``clk_core`` edge. The cleared toggle must reach the other end's two-flop synchronizer before that end leaves reset, so the low time must exceed one period of the clock that clears it, 4 ns for the register end.
+- We budget three ``clk_reg`` periods for the slower synchronizer and a period of margin on each side. The core synchronizer's three periods (2.1 ns) run at the same time and add nothing.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Time
-   * - synchronizer on ``clk_core`` (up to three periods)
-     - 2.1 ns
-   * - synchronizer on ``clk_reg`` (up to three periods)
+   * - synchronizer on ``clk_reg`` (up to three periods), with the ``clk_core`` one inside it
      - 12 ns
    * - one ``clk_reg`` period of margin before and after
      - 8 ns
@@ -97,7 +99,7 @@ Units
      - eight chain contexts, descriptor window, chain checks and drops, frame requests to the lanes, buffer reads split at max-read-request boundaries
    * - Read path
      - ``vtx_rdpath`` (``u_rdpath``)
-     - AR arbitration and port register, 64 buffer-read tags, R routing by ID, byte rotator, distribution to both legs
+     - AR arbitration and port register, 64 buffer-read tags, R routing by ID, byte rotator, a six-entry skid buffer shared by the lanes
    * - Transmit lane
      - ``vtx_lane`` (``g_lane[l].u_lane``, ``LANES`` of them)
      - eight frame slots, staging by frame offset, checksum, header strip, one row a cycle out, completions in order
@@ -114,8 +116,8 @@ Units
      - ``vtx_wrpath`` (``u_wrpath``)
      - AW and W arbitration between commit and dirty, B routing by ID
    * - Wrappers
-     - ``vtx_sram_*``, ``vtx_clock_gate``, ``vtx_sync``, ``vtx_reset_sync``
-     - every macro, clock gate and synchronizer
+     - ``vtx_sram_*``, ``vtx_sync``, ``vtx_reset_sync``
+     - every macro and synchronizer (the RTL has no clock gate, and synthesis gates wide registers)
 
 Queue context
 -------------
@@ -155,14 +157,14 @@ A doorbell moves D forward only when ``(X - D) mod 65536`` lies between 1 and th
 
 A prefetch hit happens when the guest publishes entries ahead of its doorbells, so that the queue's next head is already held when the doorbell arrives. On a hit the first descriptor read must be at the AR port within 6 cycles of the doorbell handshake. Four of those cycles are fixed registers (the doorbell port register, the SRAM address, the SRAM output register and the AR port register). The index check, head select and the carry-select add of table base + 16 x head therefore share one cycle, and the walk's context allocation and the read path's arbitration register share the next. Those two cycles also carry the distance from the south-edge doorbell pins to the AR pins on the notch. The cycle table is in Unit interfaces, Avail fetch.
 
-On a miss the avail fetch reads ``idx`` and then the group of eight heads, which costs two memory round trips.
+On a miss the avail fetch reads ``idx`` and then the group of eight heads, which costs two memory round trips. With the AR channel idle, the ``idx`` read reaches the AR port 7 cycles after the doorbell, the heads read 8 cycles after the ``idx`` beat, and the first descriptor read 9 cycles after the heads beat. The ``idx`` beat waits one cycle in an index register for its tag's fields, which keeps the tag select off the count adders. A miss therefore takes 24 cycles plus two read latencies. The stages are listed in Unit interfaces, Avail fetch.
 
 Descriptor walk
 ---------------
 
-The walk has eight chain contexts. Context c owns window entries 64c to 64c + 63 of the 512-entry window (two banks of 128-bit entries, four macros). A context is allocated to each head and reads the chain's descriptors one 64-byte beat at a time, with read ID 0x10 + c. It follows ``NEXT`` until a descriptor without it, or until a drop condition. Only after the whole chain is in the window does it ask the queue's lane (``q mod LANES``) for a frame, and a context may ask only once every older context of the same queue has asked. This keeps avail order within a queue, because a lane sends its frames in grant order.
+The walk has eight chain contexts. Context c owns window entries 64c to 64c + 63 of the 512-entry window (two banks of 128-bit entries, four macros). A context is allocated to each head and reads the chain one descriptor a read, each a 64-byte beat with read ID 0x10 + c, of which it keeps the descriptor's 16 bytes. The next read reaches the AR port 5 cycles after a descriptor's beat. It follows ``NEXT`` until a descriptor without it, or until a drop condition. Only after the whole chain is in the window does it ask the queue's lane (``q mod LANES``) for a frame, and a context may ask only once every older context of the same queue has been granted. This keeps avail order within a queue, because a lane sends its frames in grant order.
 
-Once the lane has granted the frame, the context issues the buffer reads in chain order, split so that none crosses a multiple of the max-read-request size (``64 << CONTROL.mrrs``, at most 4 KB, so no read crosses a page either), and then frees itself. The read path gives each buffer read one of 64 tags (IDs 0xC0 to 0xFF). Because a window share is static and a longer chain is dropped, a context never waits for window space held by another.
+Once the lane has granted the frame, the context's descriptors are read back from the window and the buffer reads issued in chain order, split so that none crosses a multiple of the max-read-request size (``64 << CONTROL.mrrs``, at most 4 KB, so no read crosses a page either). The context is freed when its last descriptor has been read back, ahead of its last buffer reads. A single-descriptor chain's buffer read reaches the AR port 13 cycles after its descriptor's beat. The read path gives each buffer read one of 64 tags (IDs 0xC0 to 0xFF). Because a window share is static and a longer chain is dropped, a context never waits for window space held by another.
 
 A chain is dropped when it has more than 64 descriptors, when its frame is empty or over 4,096 bytes after the header, or when it holds a malformed descriptor or an error response (the full list is in Interface, Frames). The 64-descriptor limit is a context's window share, and it also ends a descriptor loop of zero-length buffers, which the byte limit alone would never catch. A dropped chain is completed with length 0, counted in ``DROP_COUNT`` and flags its queue.
 
@@ -172,17 +174,17 @@ Lane staging and merge
 Each lane stages frames in three banks of 128-bit rows, each bank two ``fakeregfile_128x64`` macros wide (``u_low`` for bytes 0 to 7 of a row, ``u_high`` for bytes 8 to 15). Row r of the lane is in bank ``r mod 3`` at address ``r / 3``, which gives 384 rows (6 KB). The lane has eight frame slots.
 
 - A frame is granted a slot only when a slot is free and all its ``ceil(L / 16)`` rows can be reserved. Space is taken from a ring of rows in grant order and given back in the same order as frames leave. The largest frame (256 rows) always fits an empty lane, and two partly read frames cannot fill a lane and wait on each other.
-- Read beats arrive rotated to their frame offset and are written there, in any order. Header bytes go to the slot's header fields. The ones' complement sum of every byte written is accumulated in the slot, which is independent of arrival order.
-- The oldest slot is read once all its bytes are in, one row a cycle, followed by one idle cycle. As the rows stream out, the sum of the bytes below ``csum_start`` is subtracted from the total, and the complement is inserted at ``csum_start + csum_offset``.
+- Read beats arrive rotated to their frame offset and are written there, in any order. A beat covers up to five rows. Rows 0 to 2 of a beat are written in one cycle and rows 3 and 4 in the next, one row a bank, so a lane takes a full beat every second cycle (32 bytes a cycle). Header bytes go to the slot's header fields. The ones' complement sum of every byte written is accumulated in the slot, which is independent of arrival order.
+- The oldest slot is read once all its bytes are in, one row a cycle, followed by one idle cycle. As the rows stream out, the sum of the bytes below ``csum_start`` is subtracted from the total, and the complement is inserted at ``csum_start + csum_offset``. Read, bank, pick, sum, delay, checksum and output registers put a frame's first row at the merge 11 cycles after the lane's last write of the frame, and the merge puts a word on the stream 2 cycles after it takes the word's last row.
 
 The merge has a two-word gearbox for each lane and grants whole 64-byte words round-robin among the lanes that have one ready. ``tx_axis_tid`` carries the lane number. Words of different lanes interleave at word boundaries, while the words of one lane form whole frames in order, so the switch pipeline reassembles frames by ``tid``. The stream port registers sit at the west pins.
 
 Commit and dirty logging
 ------------------------
 
-Completions of a queue retire in avail order. The used index written is one past the last completion whose used entry and packed descriptor, and those of every earlier completion, have their write responses. A queue has at most one used-index write in flight, and later completions coalesce into the next one, so the guest's index never runs ahead of the shadow ring and never steps back. Writes are gathered a queue at a time by 64-byte line (up to eight used entries or four packed descriptors a beat) and split at 4 KB. The shadow index and wrap-counter update is a one-cycle loop in flops with a bypass ahead of the macro read, so one queue can commit every cycle. The commit specification gives the details.
+Completions of a queue retire in avail order. The used index written is one past the last completion whose used entry and packed descriptor, and those of every earlier completion, have their write responses. A queue has at most one used-index write in flight, and later completions coalesce into the next one, so the guest's index never runs ahead of the shadow ring and never steps back. Writes are gathered a queue at a time into batches whose used entries start in one 64-byte line and whose descriptors lie in one line, so a batch is at most four completions. Every write is one beat on a 64-byte aligned address, so none crosses 4 KB, and a used entry that straddles a line gets a second write for its length. Six batch slots and a four-entry used-index table are enough for the workload's rate. The shadow index and wrap-counter update is a one-cycle loop in flops with a bypass ahead of the macro read, so one queue can commit every cycle. The commit specification gives the details.
 
-The dirty logger marks each 4 KB page of a guest write only after the write's B response, so a mark cannot reach the bitmap before the data that it covers. Marks are coalesced 64 pages a word in a 128-entry table and written back by reading the word, OR-ing the marks in and writing it. Each tile has a bitmap of its own, because two tiles doing a read, OR and write on one word would lose each other's marks. Software exchanges and ORs the tiles' bitmaps.
+The dirty logger marks each 4 KB page of a guest write only after the write's B response, so a mark cannot reach the bitmap before the data that it covers. Marks are coalesced by half bitmap word, 32 pages an entry, in a 128-entry table that holds each entry's valid bit, tag and mask in its macro. A word is written back by reading it, OR-ing the marks in and writing it, from one of four write-back slots. Each tile has a bitmap of its own, because two tiles doing a read, OR and write on one word would lose each other's marks. Software exchanges and ORs the tiles' bitmaps.
 
 Memories
 --------
@@ -196,7 +198,7 @@ Memories
      - Wrapper
      - Instances
    * - Lane staging
-     - 6 a lane (24)
+     - 6 a lane (18 at three lanes)
      - ``fakeregfile_128x64``
      - ``vtx_sram_rf_128x64``
      - ``g_lane[l].u_lane.g_bank[b].u_low``, ``u_high``
@@ -231,7 +233,7 @@ Memories
      - ``vtx_sram_128x64``
      - ``u_dirty.u_table``
 
-Each wrapper holds its macro as ``u_macro``. The count is 14 + 6 x ``LANES``, which is 38 at four lanes. Both clocks of the two-port register files are ``clk_core``. The kit's model of ``fakeregfile_128x64`` has the wrong ports and ``fakeram7_128x64`` has only a stub, so we model every macro from its LEF and Liberty pins.
+Each wrapper holds its macro as ``u_macro``. The count is 14 + 6 x ``LANES``, which is 32 at the three lanes set in ``vtx_pkg`` (38 at four). Both clocks of the two-port register files are ``clk_core``. The kit's model of ``fakeregfile_128x64`` has the wrong ports and ``fakeram7_128x64`` has only a stub, so we model every macro from its LEF and Liberty pins.
 
 Pipeline budgets
 ----------------
@@ -272,8 +274,8 @@ Every port is registered next to its pins, and every macro output is registered 
 
 Port budgets count from the mean clock arrival at the port registers, so the spread of those registers (see `Clock tree`_) comes out of the time left.
 
-- Read data crosses the block in stages. The input registers sit at the notch pins, one byte rotator serves all lanes (a beat belongs to one lane), a distribution register in each leg feeds the lanes, and each lane's write queue holds two beats ahead of its macros. The window is written from the first stage after the rotator.
-- A 64-byte beat is four rows. The write queue drains up to one row a bank a cycle (48 bytes a cycle) against the 16 bytes a cycle that a lane sends. ``m_axi_rready`` falls while a lane is near full.
+- Read data crosses the block in stages. The R port registers sit at the notch pins, and the tag table is read into a lookup register before one byte rotator, which serves all lanes because a beat belongs to one lane. Rotated beats wait in a six-entry skid shared by the lanes, whose head beat goes unregistered to its lane. Each lane registers it on arrival, so the arrival register and the head register form its queue of two beats, and the staging address, data and mask are registered again before the macro pins. The window is written from the walk's descriptor register, the stage after the R port register, and does not pass the rotator.
+- A lane takes a full beat every second cycle (32 bytes a cycle) against the 16 bytes a cycle that it sends. ``m_axi_rready`` falls when the skid could not hold every beat still on its way, and a beat for a busy lane holds back the beats behind it.
 - The merge pulls the rows of every lane to the west edge, which is why it sits in the middle band between the two lane groups.
 
 Throughput
@@ -306,12 +308,12 @@ Two lanes, which the requirements accept, fall below the port rate and are not u
 
 When the last row of a frame is partial, a lane can offer more words than the merge can send. The reachable rate for frames of L bytes is then ``min(LANES x L / (N + 1), L / ceil(L / 64))``, which is the ideal that the ``merge`` figure is compared with.
 
-The walk must also keep up. The host model answers a read after 64 to 256 cycles, about 160 on average if spread evenly. A context holds a single-beat chain for about one read latency plus a few cycles to request the frame and issue its reads, so eight contexts finish a chain about every 20 cycles, or about 51 bytes a cycle for 1,024-byte frames. Chains whose descriptors need a second beat take twice as long. If every read took 256 cycles, eight contexts would give one chain every 32 cycles, or 32 bytes a cycle, so the ``workload`` result depends on the host's latency spread as well as on ``LANES``. These are estimates until the ``workload`` run measures them.
+The walk must also keep up. The host model answers a read after 64 to 256 cycles, about 160 on average if spread evenly. A context holds a single-descriptor chain for about one read latency plus a few cycles to request the frame and issue its reads, so eight contexts finish a chain about every 20 cycles, or about 51 bytes a cycle for 1,024-byte frames. Each further descriptor of a chain costs another read latency, because the walk reads one descriptor a read. If every read took 256 cycles, eight contexts would give one chain every 32 cycles, or 32 bytes a cycle, so the ``workload`` result depends on the host's latency spread as well as on ``LANES``. These are estimates until the ``workload`` run measures them.
 
 Size
 ----
 
-``LANES`` is 4 in ``vtx_pkg``. After the first placement the placed cells are counted with their hold and repair buffers, and ``LANES`` is set between 3 and 5 to come nearest 78,000 placed cells. Counting synthesized cells alone would leave out the hold buffers on the roughly 4,700 macro inputs. The cell ceiling in the sign-off limits is twice 78,000.
+``LANES`` is 3 in ``vtx_pkg``. The plan was to count the placed cells with their hold and repair buffers after the first placement and to set ``LANES`` between 3 and 5 to come nearest 78,000 placed cells. The first syntheses already gave about 126,000 cells at four lanes, more than the 110,000 that sign-off fits on this machine, so three lanes were set from those counts (run record Sizing by the first syntheses). Counting synthesized cells alone would leave out the hold buffers on the roughly 4,700 macro inputs. The cell ceiling in the sign-off limits is twice 78,000.
 
 For a first estimate, the standard cells take about 10,000 um2 and the macros 16,100 um2 (from their LEF outlines), so 62% starting utilization gives an L-shaped core of about 42,000 um2 and a bounding box near 330 x 165 um. The Floorplan document derives the real outline from the first synthesis and the heights of the macro groups.
 
@@ -336,9 +338,9 @@ The outline is a 2:1 box, W wide and H tall. The host-DMA block sits in a notch 
 
 Every macro has its signal pins on its west edge (M4) and horizontal M4 supply stripes, so macros are placed in R0 or MY only. They stand in mirrored pairs facing a shared pin channel of 8 to 10 um, and a lane's six staging macros are three such pairs in a row.
 
-- Upper leg (left of 0.6 W, above 0.5 H): lanes 0 and 1, macros along the north edge and lane logic below them.
-- Lower left (left of about 0.4 W, below 0.5 H): lanes 2 and 3, macros along the south edge and lane logic above them.
-- Middle band (near 0.5 H, from the west edge to 0.6 W): the read path hub at the notch corner, the distribution registers, and the merge along the west edge beside the stream pins.
+- Upper leg (left of 0.6 W, above 0.5 H): the first half of the lanes, rounded up (lanes 0 and 1), macros along the north edge and lane logic below them.
+- Lower left (left of about 0.4 W, below 0.5 H): the remaining lanes (lane 2 at three lanes), macros along the south edge and lane logic above them.
+- Middle band (near 0.5 H, from the west edge to 0.6 W): the read path hub at the notch corner with its skid buffer, and the merge along the west edge beside the stream pins.
 - Lower middle: doorbell, avail fetch, queue context and registers, next to their south pins. The avail prefetch macro is 84 um tall and does not fit a half-height region, so it stands where the full height is available.
 - Lower right (right of 0.6 W, below 0.5 H): walk and window, commit, shadow state, dirty logger and write path, under the AW, W and B pins.
 
