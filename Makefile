@@ -21,14 +21,15 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-FLOW_SETTINGS = Makefile tools/flow.mk flow/config.mk
+# The Makefile itself is left out, so that adding a target redoes no stage.
+FLOW_SETTINGS = tools/flow.mk flow/config.mk
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_SETTINGS) \
 	flow/floorplan.tcl flow/notch.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan/swap.tcl \
 	$(addprefix $(PLATFORM_DIR)/,$(PLATFORM_FILES))
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
-	flow/scan/stitch.tcl flow/write_def.tcl flow/picture.tcl
+	flow/scan/stitch.tcl flow/write_def.tcl flow/picture.tcl flow/report_slack.tcl
 
-.PHONY: all platform synth floorplan place cts route final handoff early check-floorplan signoff-ci test
+.PHONY: all platform synth floorplan place cts route eco final slack handoff early check-floorplan signoff-ci test
 
 all: place
 
@@ -66,14 +67,21 @@ floorplan: platform synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,\
 		$(FLOW) do-1_synth do-floorplan)
 
-# The placed layout leaves the router's database as DEF, for sign-off's early
-# checks and for the picture.
+# Placement ends with a timing repair on wires estimated from the placement,
+# so that the placed slack shows what the RTL and floorplan allow. The placed
+# layout leaves the router's database as DEF, for sign-off's early checks and
+# for the picture.
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/placed.def,\
-		$(FLOW) do-place && \
+		$(FLOW) do-place do-3_6_place_repair_timing && \
+		cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && \
 		LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(BUILD)/placed.def $(PNR) flow/write_def.tcl && \
 		LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(BUILD)/placed.def LAYOUT_IMAGE=$(BUILD)/placed.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl)
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl && \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=3_6_slack CORNERS=slow \
+			VTX_SCAN_FREE=0 SLACK_MODE=func SLACK_SDC=$(CURDIR)/constraints/vtx_func.sdc SLACK_LAYOUT=3_place \
+			SLACK_REPORT=$(abspath $(BUILD))/placed_slack.txt > /dev/null && \
+		cat $(BUILD)/placed_slack.txt)
 
 # CLOCK TREE
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SETTINGS) \
@@ -96,16 +104,41 @@ route: cts
 		$(FLOW) do-route && \
 		{ [ -e $(REPORTS)/5_route_drc.rpt ] && [ ! -s $(REPORTS)/5_route_drc.rpt ] || \
 		  { echo "route: the router left violations in $(REPORTS)/5_route_drc.rpt"; false; }; } && \
+		cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb && \
+		cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc && \
 		LAYOUT_ODB=$(RESULTS)/5_route.odb LAYOUT_DEF=$(BUILD)/routed.def $(PNR) flow/write_def.tcl && \
 		LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(BUILD)/routed.def LAYOUT_IMAGE=$(BUILD)/routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/route_picture.tcl)
+
+# ECO
+# The last setup and hold misses are repaired on the routed database, timed
+# with parasitics extracted from its wires. The result takes the place of
+# 5_route.odb, and the router's own copy stays as 5_route_pre_eco.odb.
+ECO_INPUTS = $(RESULTS)/5_route_pre_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/pre_global_route.tcl constraints/vtx_func.sdc
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.done,\
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast \
+			ECO_CHECK=hold ECO_INPUT=5_route_pre_eco ECO_OUTPUT=5_4_eco_hold ECO_HOLD_MARGIN=10 \
+			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow \
+			ECO_CHECK=setup ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco_setup ECO_SETUP_MARGIN=5 \
+			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
+		for step in 5_4_eco_hold 5_5_eco_setup; do \
+			[ -e $(REPORTS)/$${step}_drc.rpt ] && [ ! -s $(REPORTS)/$${step}_drc.rpt ] || \
+			{ echo "eco: the router left violations in $(REPORTS)/$${step}_drc.rpt"; exit 1; }; \
+			grep '^eco:' $(BUILD)/logs/asap7/vtx/base/$$step.log; \
+		done && \
+		cp $(RESULTS)/5_5_eco_setup.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_5_eco_setup.sdc $(RESULTS)/5_route.sdc && \
+		touch $(RESULTS)/5_eco.done)
 
 # FINAL
 # The final report writes 6_final.def, the netlist and the SPEF, and KLayout
 # merges the GDS from the seven-layer views.
 FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_SETTINGS)
 
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 		$(FLOW) do-finish do-gds)
 
@@ -137,22 +170,102 @@ handoff: final
 		cp constraints/vtx_func.sdc constraints/vtx_shift.sdc $(HANDOFF) && \
 		ls -l $(HANDOFF))
 
+# SLACK
+# Setup and hold of the final layout in each mode and corner, one session each,
+# side by side. A session that fails leaves its lines out, which fails the count.
+# Negative slack fails unless signoff/pending lists the slack check.
+SLACK = $(BUILD)/slack
+SLACK_RUNS = func:slow func:fast shift:slow shift:fast
+SLACK_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SETTINGS) \
+	constraints/vtx_func.sdc constraints/vtx_shift.sdc flow/report_slack.tcl
+
+slack: final
+	$(call stage,slack,$(SLACK_INPUTS),$(SLACK)/slack.txt,\
+		rm -rf $(SLACK) && mkdir -p $(SLACK) && \
+		$(foreach run,$(SLACK_RUNS),\
+			$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=7_slack_$(subst :,_,$(run)) \
+				CORNERS=$(word 2,$(subst :, ,$(run))) VTX_SCAN_FREE=0 SLACK_MODE=$(word 1,$(subst :, ,$(run))) SLACK_LAYOUT=6_final \
+				SLACK_SDC=$(CURDIR)/constraints/vtx_$(word 1,$(subst :, ,$(run))).sdc \
+				SLACK_REPORT=$(abspath $(SLACK))/$(subst :,_,$(run)).txt > $(SLACK)/$(subst :,_,$(run)).log 2>&1 & ) \
+		wait && \
+		cat $(SLACK)/*_*.txt > $(SLACK)/slack.tmp && \
+		[ $$(wc -l < $(SLACK)/slack.tmp) -eq $$(( 2 * $(words $(SLACK_RUNS)) )) ] && \
+		mv $(SLACK)/slack.tmp $(SLACK)/slack.txt)
+	@cat $(SLACK)/slack.txt
+	@awk '($$2 == "slow" && $$3 == "setup") || ($$2 == "fast" && $$3 == "hold")' $(SLACK)/slack.txt | \
+	awk -v listed=$$(grep -c '^vtx:slack' signoff/pending) \
+		'$$4 < 0 { negative++; print "slack: " $$1 " " $$2 " " $$3 " misses by " (-$$4) " ps" } \
+		END { if (negative && !listed) { print "slack: negative and not listed in signoff/pending"; exit 1 } }'
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.
 early: place
 	signoff run signoff/vtx.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early -j $(NUM_CORES)
 
 # FLOORPLAN CHECKS
+# The floorplan, placed and final layouts are each read from DEF. The final
+# one is checked once the flow has made it.
 CHECK_LANES = $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/vtx_pkg.sv)
 CHECK = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_LANES=$(CHECK_LANES) \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# timed NAME COMMAND runs a check, prints its time and keeps its exit status.
+timed = start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1): exit $$status in $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+
 check-floorplan: place
 	$(call stage,floorplan-def,$(RESULTS)/2_floorplan.odb flow/write_def.tcl,$(BUILD)/floorplan.def,\
 		LAYOUT_ODB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(BUILD)/floorplan.def $(PNR) flow/write_def.tcl > /dev/null)
-	@CHECK_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan $(CHECK); floorplan=$$?; \
-	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed $(CHECK); placed=$$?; \
-	[ $$floorplan -eq 0 ] && [ $$placed -eq 0 ]
+	@failed=0; \
+	for layout in floorplan:$(BUILD)/floorplan.def placed:$(BUILD)/placed.def final:$(RESULTS)/6_final.def; do \
+		stage=$${layout%%:*}; def=$${layout#*:}; \
+		if [ $$stage = final ] && [ ! -e $$def ]; then echo "check-floorplan: no final layout yet"; continue; fi; \
+		$(call timed,check-floorplan $$stage,CHECK_DEF=$$def CHECK_STAGE=$$stage $(CHECK)) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# NETLIST CHECKS
+# A scan shift through every chain and a four-state run after reset, both on
+# the final netlist. NETLIST_RESULTS may name a copy of a results folder that
+# holds 6_final.v and scan_chains.txt, which is then checked as it is.
+NETLIST_RESULTS ?= $(RESULTS)
+NETLIST_NEEDS = $(if $(filter $(RESULTS),$(NETLIST_RESULTS)),final)
+
+.PHONY: scan-shift xprop xprop-rtl
+
+scan-shift: $(NETLIST_NEEDS)
+	@$(call timed,scan-shift,CHECK_BUILD=$(BUILD)/checks scripts/scan_shift_sim.sh \
+		$(NETLIST_RESULTS)/6_final.v $(NETLIST_RESULTS)/scan_chains.txt)
+
+xprop: $(NETLIST_NEEDS)
+	@$(call timed,xprop,CHECK_BUILD=$(BUILD)/checks scripts/check_xprop.sh $(NETLIST_RESULTS)/6_final.v)
+
+xprop-rtl:
+	@$(call timed,xprop-rtl,CHECK_BUILD=$(BUILD)/checks scripts/check_xprop.sh)
+
+# POWER AND GDS CHECKS
+# GDS layers, strap shares and the early drop estimate, on the final layout.
+# LAYOUT_RESULTS may name a copy of a results folder that holds 6_final.def
+# and 6_final.gds, which is then checked as it is.
+LAYOUT_RESULTS ?= $(RESULTS)
+LAYOUT_NEEDS = $(if $(filter $(RESULTS),$(LAYOUT_RESULTS)),final)
+PYTHON_EXE ?= python3
+LAYOUT_CHECK = CHECK_BUILD=$(BUILD)/checks CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: check-gds check-straps ir-estimate
+
+check-gds: $(LAYOUT_NEEDS)
+	@$(call timed,check-gds,$(PYTHON_EXE) scripts/check_gds_layers.py \
+		$(LAYOUT_RESULTS)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+check-straps: $(LAYOUT_NEEDS)
+	@$(call timed,check-straps,$(LAYOUT_CHECK) scripts/check_straps.tcl)
+
+# The estimate also writes the bump feed points for sign-off's power.sources
+# into $(BUILD)/checks/ir_estimate/sources.toml.
+ir-estimate: $(LAYOUT_NEEDS)
+	@$(call timed,ir-estimate,$(LAYOUT_CHECK) scripts/ir_estimate.tcl)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, and the last line counts

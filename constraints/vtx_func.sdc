@@ -113,6 +113,11 @@ if {$scan_free} {
     # each mode, so its paths through the port gates into the register
     # outputs are not timed. Without this the flow's repair aimed at them.
     set_false_path -from [get_ports scan_mode]
+    # scan_en is static in both signed-off modes and only turns between shift
+    # and capture under the 10 ns test clock. Timed here at 714 ps, its buffer
+    # tree to every flop drew the setup repair, so the flow keeps only its
+    # hold paths.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # RESETS

@@ -13,11 +13,16 @@ set back $::env(MACRO_BACK_GAP)
 set mouth $::env(CHANNEL_MOUTH)
 
 # CELL AND MACRO AREA
+# Flops are counted at their scan twin's size, since the swap after the
+# floorplan is what the rows start with.
 set cell_area 0.0
 set macro_area 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> edge size vt]} {
+        set master [[ord::get_db] findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

@@ -39,14 +39,12 @@ puts "Notch: $cut rows cut at x = [expr {double($keep_x) / $dbu}] um"
 odb::dbBlockage_create $block $keep_x $keep_y [$die xMax] [$die yMax]
 
 # ROUTING OBSTRUCTIONS
-# On M1 to M6 they cover the notch itself, so pins can sit on its edges, but
-# stand 0.144 um (three M4 tracks) inside it, since an obstruction that
-# touches a pin counts as metal too close to it. The M7 straps are supply pins
-# and run up to an obstruction, so on M7, which no notch pin uses, it covers
-# the keep-out of the rows.
-set inset [expr {round(0.144 * $dbu)}]
+# On M1 to M6 they cover the notch itself and meet the pins on its edges, so
+# no wire or via of a pin's net reaches past the edge. The M7 straps are
+# supply pins and run up to an obstruction, so on M7, which no notch pin
+# uses, it covers the keep-out of the rows.
 foreach name {M1 M2 M3 M4 M5 M6} {
     set layer [$tech findLayer $name]
-    odb::dbObstruction_create $block $layer [expr {$notch_x + $inset}] [expr {$notch_y + $inset}] [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $layer $notch_x $notch_y [$die xMax] [$die yMax]
 }
 odb::dbObstruction_create $block [$tech findLayer M7] $keep_x $keep_y [$die xMax] [$die yMax]

@@ -154,11 +154,15 @@ proc nearest_track {tracks position low high} {
 
 # NOTCH VERTICAL EDGE
 # Read data enters next to the notch corner, where the read path hub stands,
-# so the R channel comes first from the corner up, then AR.
+# so the R channel comes first from the corner up, then AR. The obstruction
+# over the notch starts at its edges, so that no wire passes them, and counts
+# as wide metal. The notch pins therefore stand 0.144 um back from the edges,
+# twice the 0.072 um that wide metal needs.
+set notch_back [expr {round(0.144 * $dbu)}]
 set names [ports $block {m_axi_rvalid m_axi_rready m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rdata*
                          m_axi_arvalid m_axi_arready m_axi_arid* m_axi_arlen* m_axi_araddr*}]
 set spans [free_spans $block [expr {$notch_y + $notch_margin}] [expr {[$die yMax] - $margin}] x $notch_x -1 $depth $gap $least_span]
-place_edge $block $names $spans {M4 M6} x $notch_x -1 $pin_length
+place_edge $block $names $spans {M4 M6} x [expr {$notch_x - $notch_back}] -1 $pin_length
 
 # NOTCH HORIZONTAL EDGE
 # The write channels run from the corner east, above the commit logic. The M7
@@ -167,7 +171,7 @@ set names [ports $block {m_axi_awvalid m_axi_awready m_axi_awid* m_axi_awlen* m_
                          m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb* m_axi_wdata*
                          m_axi_bvalid m_axi_bready m_axi_bid* m_axi_bresp*}]
 set spans [free_spans $block [expr {$notch_x + $notch_margin}] [expr {[$die xMax] - $margin}] y $notch_y -1 $depth $gap $least_span]
-place_edge $block $names $spans {M3 M5} y $notch_y -1 $pin_length
+place_edge $block $names $spans {M3 M5} y [expr {$notch_y - $notch_back}] -1 $pin_length
 
 # WEST EDGE
 # The stream leaves from the middle band, between the lane rows, where the

@@ -287,8 +287,18 @@ foreach entry [lsort -integer -index 0 $ordered] {
         $buffer_input disconnect
         $buffer_input connect $net
     } else {
+        # A port that a tie cell drove has no buffer yet: give it one at the
+        # pin, so that the last flop never drives the port itself.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
         $scan_out disconnect
-        $scan_out connect $net
+        set port_net [odb::dbNet_create $block scan_out_port_$index]
+        $scan_out connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set pin [lindex [$scan_out getBPins] 0]
+        set box [$pin getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
     }
     if {$old ne "NULL"} {
         scan_remove_dead_drivers $old
@@ -303,6 +313,9 @@ foreach entry [lsort -integer -index 0 $ordered] {
         incr position
     }
 }
+
+# The new port buffers take their supplies from the grid's rules.
+global_connect
 
 # CHAIN NOTE
 # Every SDFH stores the complement of SI on QN, so a chain of odd length

@@ -1,0 +1,100 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# EXTRACTED PARASITICS
+proc eco_extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# One corner a session, as sign-off times them: the ports' reference register
+# is picked from the corners loaded, so hold at the ports reads differently
+# with both corners in one session.
+set corner [lindex $::env(CORNERS) 0]
+set check $::env(ECO_CHECK)
+set flag [expr {$check eq "setup" ? "-max" : "-min"}]
+proc eco_slack {label corner check flag} {
+    puts [format "eco: %s %s %s %.1f ps, total %.1f ps" $corner $check $label [worst_slack $flag] [total_negative_slack $flag]]
+}
+
+eco_extract $::env(ECO_OUTPUT)_before
+eco_slack before $corner $check $flag
+
+# REPAIR
+# Only new, resized and moved cells may move, and only their nets are routed
+# again. Fill comes out first and goes back at the end.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+if {$check eq "setup"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+} else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# Nets that lost a pin to a new buffer are among those of the buffer.
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+eco_extract $::env(ECO_OUTPUT)_after
+eco_slack after $corner $check $flag
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

@@ -1,0 +1,29 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# A placed layout is timed with ideal clocks and wires estimated from the
+# placement, a routed one with its tree and its extracted SPEF.
+read_db $::env(RESULTS_DIR)/$::env(SLACK_LAYOUT).odb
+if {$::env(SLACK_LAYOUT) eq "3_place"} {
+    read_sdc $::env(SLACK_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_sdc $::env(SLACK_SDC)
+    read_spef $::env(RESULTS_DIR)/$::env(SLACK_LAYOUT).spef
+    set_propagated_clock [all_clocks]
+}
+
+# WORST SLACK
+# One corner a session, as sign-off times them. Both checks are written, and
+# the caller reads the one that the corner decides.
+set corner [lindex $::env(CORNERS) 0]
+set channel [open $::env(SLACK_REPORT) w]
+foreach {check flag} {setup -max hold -min} {
+    set worst [worst_slack $flag]
+    set total [total_negative_slack $flag]
+    puts $channel [format "%s %s %s %.1f %.1f" $::env(SLACK_MODE) $corner $check $worst $total]
+}
+close $channel
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $::env(SLACK_REPORT).setup
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $::env(SLACK_REPORT).hold

@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform, with eight threads. Slack is in ps at 714 ps. Setup is read at SS and hold at FF, in ``func``, one corner a session, by the project's slack script on the final layout unless the row says otherwise. A placed figure has ideal clocks and wires estimated from the placement. Overflow is global routing's count of edges short of tracks (the router also reports edges over its adjusted capacity, which still have free tracks). Area is the placed cell area with macros, from the router's report. The syntheses that set ``LANES`` are in Sizing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - A
+     - commit "Add the README and run the floorplan check as a listed miss in CI"
+     - GDS, sign-off timing
+     - -2.5 (sign-off, one endpoint)
+     - -2.5
+     - met (sign-off)
+     - 0
+     - 0
+     - 39,229
+     - First routes
+   * - B
+     - A, with ``scan_en`` setup left to shift and the outline sized for the scan flops
+     - detailed route
+     - +6.8
+     - 0
+     - -2.7
+     - 0
+     - 0
+     - 38,631
+     - First routes
+   * - C
+     - B, with the three-flop port reset synchronizer, buffered scan outputs and the ECO stage
+     - ECO
+     - +6.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - not read
+     - First routes
+   * - D
+     - commit "Keep the port gates closed until the units leave reset...", notch obstruction at the notch edge
+     - detailed route, failed
+     - +0.9 (global route, the flow's estimate)
+     - 0
+     - not read
+     - 0
+     - 2,225
+     - 38,993
+     - Notch edge
+   * - E
+     - D, with a timing repair at the end of placement and the notch pins 0.048 um back from the edge
+     - detailed route, failed
+     - -150.4 (placed)
+     - -23,670 (placed)
+     - not read
+     - 0
+     - 949
+     - not read
+     - Notch edge
+   * - F
+     - E, with the notch pins 0.144 um back
+     - GDS, slack script
+     - +5.2 (placed +12.3)
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 38,950
+     - Notch edge, Sign-off
