@@ -94,13 +94,20 @@ foreach {name limit} $limits {
 
   puts "$name: [dict get $counts horizontal] horizontal and [dict get $counts vertical] vertical supply straps"
 
-  # The notch and any other obstruction on the layer hold no tracks.
+  # The notch and any other obstruction on the layer hold no tracks. The
+  # final DEF has lost the notch's routing obstructions, so its hard placement
+  # blockage stands in for them.
   set obstructions {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $layer} {
       lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
   # A strap also blocks the tracks within a minimum spacing and half a minimum

@@ -66,11 +66,13 @@ done < "$list"
 status=$?
 grep -E '^(PASS|FAIL) ' "$work/sim.log"
 
+# The bench names its count last, so a run cut short can't pass.
+watched=$(sed -n 's/^WATCHED \([0-9]*\) .*/\1/p' "$work/sim.log")
 passed=$(grep -c '^PASS ' "$work/sim.log")
 failed=$(grep -c '^FAIL ' "$work/sim.log")
-if [ $status -ne 0 ] || [ "$passed" -ne 17 ] || [ "$failed" -ne 0 ]; then
+if [ $status -ne 0 ] || [ -z "$watched" ] || [ "$passed" -ne "$watched" ] || [ "$failed" -ne 0 ]; then
   [ $status -eq 0 ] || { echo "simulation exit $status, last lines of $work/sim.log:"; tail -5 "$work/sim.log"; }
-  echo "FAIL xprop_$view: $passed of 17 control outputs known after reset"
+  echo "FAIL xprop_$view: $passed of ${watched:-?} control outputs known after reset"
   exit 1
 fi
-echo "PASS xprop_$view: 17 of 17 control outputs known after reset"
+echo "PASS xprop_$view: $passed of $watched control outputs known after reset"

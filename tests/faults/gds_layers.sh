@@ -5,7 +5,9 @@ source "$(dirname "$0")/common.sh"
 fault_workspace
 python=${PYTHON_EXE:-python3}
 
-# One small box on each removed layer, placed in the top cell.
+# One small box on each removed layer. M8 and V7 go into the top cell on
+# their drawing datatype, M9 and V8 into a cell that the top instantiates, on
+# the blockage datatype (4), which the flow's layer map does not list.
 gds=${FAULT_GDS:-build/vtx/results/asap7/vtx/base/6_final.gds}
 kit_map=${FLOW_HOME:-}/platforms/asap7/KLayout/asap7.lyt
 need_file "$gds"
@@ -18,10 +20,11 @@ text = open(kit_map).read()
 layout = db.Layout()
 layout.read(source)
 top = layout.top_cells()[0]
-for name in ("M8", "M9", "V7", "V8"):
-    number, datatype = re.search(rf"'{name} : (\d+)/(\d+)'", text).groups()
-    index = layout.layer(int(number), int(datatype))
-    top.shapes(index).insert(db.Box(0, 0, 200, 200))
+child = layout.cell(next(top.each_child_cell()))
+for name, cell, datatype in (("M8", top, None), ("V7", top, None), ("M9", child, 4), ("V8", child, 4)):
+    number, drawing = re.search(rf"'{name} : (\d+)/(\d+)'", text).groups()
+    index = layout.layer(int(number), int(drawing) if datatype is None else datatype)
+    cell.shapes(index).insert(db.Box(0, 0, 200, 200))
 layout.write(damaged)
 PYTHON
 

@@ -107,11 +107,11 @@ module vtx_xprop_tb;
   end
 
   // CONTROL OUTPUTS
-  localparam int WATCHED = 17;
+  localparam int WATCHED = 19;
   string watched_name [WATCHED] = '{
     "m_axi_arvalid", "m_axi_arid", "m_axi_arlen", "m_axi_rready",
-    "m_axi_awvalid", "m_axi_awid", "m_axi_awlen", "m_axi_wvalid", "m_axi_wlast", "m_axi_bready",
-    "tx_axis_tvalid", "tx_axis_tkeep", "tx_axis_tlast", "tx_axis_tuser",
+    "m_axi_awvalid", "m_axi_awid", "m_axi_awlen", "m_axi_wvalid", "m_axi_wstrb", "m_axi_wlast", "m_axi_bready",
+    "tx_axis_tvalid", "tx_axis_tkeep", "tx_axis_tlast", "tx_axis_tid", "tx_axis_tuser",
     "db_ready", "reg_ack", "reg_err"
   };
   logic [WATCHED-1:0] unknown;
@@ -124,15 +124,17 @@ module vtx_xprop_tb;
   assign unknown[5] = $isunknown(m_axi_awid);
   assign unknown[6] = $isunknown(m_axi_awlen);
   assign unknown[7] = $isunknown(m_axi_wvalid);
-  assign unknown[8] = $isunknown(m_axi_wlast);
-  assign unknown[9] = $isunknown(m_axi_bready);
-  assign unknown[10] = $isunknown(tx_axis_tvalid);
-  assign unknown[11] = $isunknown(tx_axis_tkeep);
-  assign unknown[12] = $isunknown(tx_axis_tlast);
-  assign unknown[13] = $isunknown(tx_axis_tuser);
-  assign unknown[14] = $isunknown(db_ready);
-  assign unknown[15] = $isunknown(reg_ack);
-  assign unknown[16] = $isunknown(reg_err);
+  assign unknown[8] = $isunknown(m_axi_wstrb);
+  assign unknown[9] = $isunknown(m_axi_wlast);
+  assign unknown[10] = $isunknown(m_axi_bready);
+  assign unknown[11] = $isunknown(tx_axis_tvalid);
+  assign unknown[12] = $isunknown(tx_axis_tkeep);
+  assign unknown[13] = $isunknown(tx_axis_tlast);
+  assign unknown[14] = $isunknown(tx_axis_tid);
+  assign unknown[15] = $isunknown(tx_axis_tuser);
+  assign unknown[16] = $isunknown(db_ready);
+  assign unknown[17] = $isunknown(reg_ack);
+  assign unknown[18] = $isunknown(reg_err);
 
   // SAMPLING
   // Outputs are sampled at every falling edge of clk_core from the release of
@@ -165,6 +167,7 @@ module vtx_xprop_tb;
         $display("FAIL %s: unknown in %0d of %0d cycles after reset, first in cycle %0d",
                  watched_name[index], unknown_cycles[index], CYCLES, first_cycle[index]);
     end
+    $display("WATCHED %0d control outputs", WATCHED);
     $finish;
   end
 
