@@ -167,7 +167,7 @@ A chain is read into the descriptor window and walked to its end before its firs
 
 The first 12 bytes of the chain are the virtio-net header and are not sent. The frame is the remaining L bytes. When the header's ``flags`` bit 0 (NEEDS_CSUM) is set, the block computes the 16-bit ones' complement sum of the frame bytes from ``csum_start`` to the end, taken as big-endian 16-bit words counted from ``csum_start`` (an odd last byte is padded with zero), and writes its complement, big-endian, at ``csum_start + csum_offset``. If ``csum_start + csum_offset + 2`` exceeds L, the frame is sent unchanged with ``tx_axis_tuser`` set. The other header fields are ignored.
 
-A chain is dropped when it has more than 64 descriptors, when L is above 4,096 or below 1 (a chain of 12 bytes or fewer), when a descriptor has the WRITE (2) or INDIRECT (4) flag, when a head or ``next`` index is not below the ring size, or when a descriptor read returns an error response. A dropped chain sends nothing, is completed with length 0, increments ``DROP_COUNT`` and sets the queue's error flag. A buffer read with an error response sets ``tx_axis_tuser`` on the frame. ``ERROR_COUNT`` counts every buffer and descriptor read beat and every write response, of any ID, whose response is SLVERR or DECERR. An error on an avail read sets the queue's error flag, and the queue takes no more heads until it is disabled, programmed and enabled again. It is not counted. A dirty bitmap read that returns an error is not counted either, and its word is written back as all ones, so that no page written by the guest can be lost from the bitmap. An error on a bitmap write is counted.
+A chain is dropped when it has more than 64 descriptors, when L is above 4,096 or below 1 (a chain of 12 bytes or fewer), when a descriptor has the WRITE (2) or INDIRECT (4) flag, when a head or ``next`` index is not below the ring size, or when a descriptor read returns an error response. A dropped chain sends nothing, is completed with length 0, increments ``DROP_COUNT`` and sets the queue's error flag. A buffer read with an error response sets ``tx_axis_tuser`` on the frame. ``ERROR_COUNT`` counts every read beat and every write response, of any ID, whose response is SLVERR or DECERR. An error on an avail read sets the queue's error flag, and the queue takes no more heads until it is disabled, programmed and enabled again. A dirty bitmap read that returns an error is counted, and its word is written back as all ones, so that no page written by the guest can be lost from the bitmap. An error on a bitmap write is only counted.
 
 Queue q uses lane ``q mod LANES``. Frames of one lane leave in the order that their chains were walked, which keeps the avail order of each queue. Each lane sends its frame as 64-byte stream words with ``tx_axis_tid`` equal to the lane number. Every word but the last of a frame is full. The last has ``tx_axis_tkeep`` set for bytes 0 to ``((L - 1) mod 64)`` and ``tx_axis_tlast`` high. Words of different lanes interleave, and their order is free. A stream word is held stable while ``tx_axis_tvalid`` is high and ``tx_axis_tready`` is low.
 

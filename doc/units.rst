@@ -39,7 +39,7 @@ Read path
 
 Rotated beats wait in the skid in arrival order. The head beat is offered to its lane with ``beat_valid[lane]`` held high, and leaves in a cycle in which that lane's ``almost_full`` is low. A beat for a busy lane therefore holds back the beats of every other lane behind it. ``m_axi_rready`` is a register that stays high only while the skid has room for every beat that can still arrive: those in the skid after this cycle, in the R and lookup registers, the one at the port and one more. An assertion checks that no beat finds the skid full.
 
-``read_error_event`` pulses for each buffer or descriptor beat with an error response. Avail and bitmap read errors are not passed on, so ``ERROR_COUNT`` does not count them, although Interface, Frames says that it counts every read beat.
+``read_error_event`` pulses for each read beat of any ID with an error response, one cycle after the beat, and ``ERROR_COUNT`` counts it.
 
 Avail fetch
 -----------
