@@ -150,15 +150,15 @@ Each layer carries VDD and VSS as a pair of straps that repeats every 5.4 um (20
      - 16.0%
      - 20%
    * - M7
-     - 0.416
+     - 0.544
      - 0.096
      - 5.4
-     - 20.5%
+     - 25.2%
      - 30%
 
-A strap takes every track whose wire would come closer than the 72 nm spacing to wide metal. A pair of width 2w + s therefore takes (2w + s + 2 x 0.088) / 0.064 tracks of the 84.4 in 5.4 um, which is 13.25 on M6 and 17.25 on M7. The figures in the table are counted on the placed grid across the core.
+A strap takes every track whose wire would come closer than the 72 nm spacing to wide metal. A pair of width 2w + s therefore takes (2w + s + 2 x 0.088) / 0.064 tracks of the 84.4 in 5.4 um, which is 13.25 on M6 and 21.25 on M7, the figures in the table. The technology allows strap widths of 0.288, 0.416 and 0.544 um on both layers, and 0.416 um on M6 would take 20.4%. The strap check counts on the final layout across the core, with the notch left out.
 
-The drop is estimated for the plan's bumps, 50 um apart on each rail, with the M7 strap points under each 20 um pad as sources. Per rail, the mesh has a sheet resistance of 0.401 x 5.4 / 0.416 = 5.2 ohm along M7 and 0.380 x 5.4 / 0.288 = 7.1 ohm along M6, 6.1 ohm as their geometric mean. For a pad of equal-area radius r0 = 11.3 um feeding a round bump cell of radius R = 28.2 um with a uniform load, the drop is I x Rs / (2 pi (R\ :sup:`2` - r0\ :sup:`2`)) x (R\ :sup:`2` ln(R/r0) - (R\ :sup:`2` - r0\ :sup:`2`)/2) = 0.094 I x Rs. The worst bump cell lies on a lane row, with six staging macros (9 mW) and logic (about 2 mW), about 16 mA at 0.7 V. That gives 9 mV on the mesh and about 2 mV more through the M5 straps and the V4 cuts onto the macro stripes, 11 mV or 1.6% against the 2.5% limit (estimate, on the typical macro model). M7 at 0.416 um leaves 9 of the 30 points of M7 tracks for a wider strap should sign-off read more.
+The drop is taken from the plan's bumps, 50 um apart on each rail with VSS half a pitch from VDD in both directions, with the M7 strap points under each 20 um pad as sources. The chip's bump array runs on across the block's edges, so a pad that overhangs the die feeds the straps under its overlap. The first grid had 0.288 um on M6 and 0.416 um on M7, and we had estimated 1.6% on the mesh for the worst bump cell with the macros at the specification's power. Sign-off read 5.8% on VDD and 16.3% on VSS on that grid (Power, IR drop and strap checks), with the kit's macro energy tables counted on top of the specification's macro power, the cells at 82 mW rather than the 30 mW we had assumed, and no VSS pad within 40 um of the north edge. The M7 straps are therefore widened to 0.544 um, the widest that the technology allows, M6 keeps 0.288 um, the widest within its limit, sign-off reads the macros without the kit's energy tables, and the overhanging pads are counted. The figures of the present grid are in Runs.
 
 The V6 cuts between M6 and M7 are given a 0.078 um pitch, because pdngen's own pitch leaves 34 nm between cuts, under the 45 nm of the kit's deck.
 

@@ -9,14 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Floorplan, Power grid, derives the widths and pitches. Each layer carries
-# VDD and VSS as a pair of straps repeated every 5.4 um (20 rows). The pairs
-# take 16% of the M6 tracks and 21% of the M7 tracks.
+# VDD and VSS as a pair of straps repeated every 5.4 um (20 rows). M6 and M7
+# take the widest straps of the width table that keep within their 20% and
+# 30% of the tracks, since the drop under the bumps was over its limit with
+# M7 at 0.416 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.096 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

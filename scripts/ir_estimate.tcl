@@ -161,9 +161,10 @@ proc box_centre {box} {
 # Each rail has a pad every 50 um, and VSS sits half a pitch from VDD in both
 # directions. A pad over no M7 strap of its rail (the notch, the die's edge)
 # is left out, because the solver would tie it to the nearest node instead.
-# IR_EDGE_PADS=1 also counts the pads that overhang the die's edge, for a chip
-# whose bump array runs on across the block.
-set edge [expr {[info exists ::env(IR_EDGE_PADS)] && $::env(IR_EDGE_PADS) ? 1 : 0}]
+# The chip's bump array runs on across the block's edges, so a pad that
+# overhangs the die feeds the straps under its overlap. IR_EDGE_PADS=0 counts
+# only the pads that lie wholly on the die.
+set edge [expr {[info exists ::env(IR_EDGE_PADS)] && !$::env(IR_EDGE_PADS) ? 0 : 1}]
 set tech [[ord::get_db] getTech]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
