@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_SETTIN
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
 	flow/scan/stitch.tcl flow/write_def.tcl flow/picture.tcl flow/report_slack.tcl
 
-.PHONY: all platform synth floorplan place cts route eco final slack handoff early check-floorplan signoff-ci test
+.PHONY: all platform synth floorplan place cts route eco final slack signoff-views signoff handoff early check-floorplan signoff-ci test
 
 all: place
 
@@ -199,7 +199,7 @@ slack: final
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.
-early: place
+early: place signoff-views
 	signoff run signoff/vtx.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early -j $(NUM_CORES)
 
 # FLOORPLAN CHECKS
@@ -267,16 +267,35 @@ check-straps: $(LAYOUT_NEEDS)
 ir-estimate: $(LAYOUT_NEEDS)
 	@$(call timed,ir-estimate,$(LAYOUT_CHECK) scripts/ir_estimate.tcl)
 
+# WHOLE SIGN-OFF
+# Every check of the sign-off command on the final layout, then the project's
+# own scripts. It runs outside CI, and takes about two hours.
+OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
+
+signoff: final signoff-views
+	@status=0; \
+	signoff run signoff/vtx.toml -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) || status=1; \
+	for step in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, and the last line counts
-# them. The flow goes as far as detailed routing.
-TEST_STEPS = signoff-ci route early
-# Listed miss: the floorplan check still traces no scan chain and reads the
-# swapped scan flops into the starting utilization. It runs and prints, but
-# does not stop the count until it is mended.
-KNOWN_MISSES = check-floorplan
+# them. The flow goes through detailed routing and the ECO to the final
+# layout, whose slack is read in both modes at both corners.
+TEST_STEPS = signoff-ci slack early check-floorplan scan-shift xprop check-gds check-straps
+# Listed misses run and print, but do not stop the count.
+KNOWN_MISSES =
 
-signoff-ci:
+# Sign-off reads the macros' Liberty without their energy tables, since the
+# specification gives each macro's power and sign-off adds it.
+SIGNOFF_VIEWS = build/signoff-views
+signoff-views:
+	@python3 scripts/macro_power_views.py $(SIGNOFF_VIEWS) \
+		$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+signoff-ci: signoff-views
 	signoff run signoff/vtx.toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(NUM_CORES)
 
 test:
