@@ -185,7 +185,7 @@ Writes are gathered a queue at a time by 64-byte line, so one write beat can car
 Dirty logging
 -------------
 
-While ``DIRTY_CONTROL.enable`` is set, every guest write (used entries and used index) marks the 4 KB page or pages it touched, after its write response has returned. Page p is bit ``p mod 64`` of the 64-bit little-endian word at dirty base + 8 * (p / 64). Marks are coalesced in a table of 128 entries, each covering 32 pages (half a word), and a word is written back by reading it, OR-ing the marks in, and writing it with the 8 strobes of that word. The block is the only writer of its bitmap: each tile has a bitmap of its own, and software reads and clears a word by an atomic exchange and ORs the tiles' bitmaps together. Writing 1 to ``DIRTY_CONTROL.flush`` writes back every held word. The bit reads 1 until every mark of a guest write whose response came before the flush was written back and has its response.
+While ``DIRTY_CONTROL.enable`` is set, every guest write (used entries and used index) marks the 4 KB page or pages it touched, after its write response has returned. Page p is bit ``p mod 64`` of the 64-bit little-endian word at dirty base + 8 * (p / 64). Marks are coalesced in a table of 128 entries, each covering 32 pages (half a word), and a word is written back by reading it, OR-ing the marks in, and writing it with the 8 strobes of that word. The block is the only writer of its bitmap: each tile has a bitmap of its own, and software reads and clears a word by an atomic exchange and ORs the tiles' bitmaps together. Writing 1 to ``DIRTY_CONTROL.flush`` writes back every held word. The bit reads 1 until every mark of a guest write whose response came before the flush was written back and has its response. A flush requested while the bit reads 1 is a flush of its own, so the bit stays 1 until the marks of every guest write whose response came before that request are written back too.
 
 AXI use
 -------

@@ -37,7 +37,7 @@ Models and checks
 - The AXI4 slave answers each read 64 to 256 cycles after its address, in any order across IDs and in order within one, one beat a cycle with beats of different IDs interleaved. Write responses follow after a random delay, in any order across IDs. A chosen line's responses can be held. A core reset drops every outstanding transfer.
 - The stream sink gathers the words of each ``tid`` into a frame. At ``tlast`` the frame must equal the next expected frame of one of the lane's queues, so every queue keeps its avail order while the order between queues of a lane stays free. Frames with a read error are checked for length and ``tuser`` only.
 - Every written byte must belong to a used entry, a packed descriptor or a used index of an enabled queue, or to a bitmap word. Entries are compared when their responses are sent. A used-index write must not step back, must not be issued before the responses of both entries of every completion it covers, and must not start while another of its queue is in flight.
-- A bitmap write must carry exactly the 8 strobes of its word, never clear a bit, and set only pages whose guest writes had their responses before its address. After a flush the bitmap must hold every page of a guest write that had its response before the flush started, and at the end of a run it must equal the pages written.
+- A bitmap write must carry exactly the 8 strobes of its word, never clear a bit, and set only pages whose guest writes had their responses before its address. A word whose read had an error response must be written as all ones. After a flush the bitmap must hold every page of a guest write that had its response before the flush request was raised, and at the end of a run it must equal the pages written.
 - Port assertions: no ``valid`` or ``ready`` output high at any edge while its domain's reset input is low, no unknown control output after reset, requests held stable until their handshake (AR, AW, W, stream), arlen and awlen at most 63, no burst across 4 KB, address bits 63:48 zero, IDs in their ranges, descriptor and bitmap reads of one beat, buffer reads within the max-read-request size, no read ID reused before its last beat, ``wlast`` on the last beat, full ``tkeep`` but on the last word, a last word's ``tkeep`` contiguous from byte 0, and the four-phase order of ``reg_req`` and ``reg_ack``.
 - At the end of every run the bench waits until every expected frame and completion has been seen, then compares the rings in memory, ``DROP_COUNT``, ``ERROR_COUNT`` and ``FRAME_COUNT``, and the per-queue registers of up to eight queues, and flushes and compares the bitmap when logging is on.
 
@@ -55,7 +55,7 @@ Runs
      - Review rows
      - Prints
    * - ``workload``
-     - all 256 queues programmed, two 1,036-byte chains each, ``tready`` always high, dirty logging on with each used ring in its own bitmap word (more words than the coalescing table holds)
+     - all 256 queues programmed, two 1,036-byte chains each, ``tready`` always high, dirty logging on with each used ring in its own bitmap word (more words than the coalescing table holds) and in page q mod 64 of it, so that every bit position is marked; after the measurement one short chain a queue rung from queue 255 down to 0, 24 cycles apart with a fixed read latency, so that each queue alone waits for the service scheduler; then an avail read error on every queue, with the error flag of each read back
      - R8, R10
      - ``FIGURE stream_bytes_per_cycle`` over the frames from one eighth to seven eighths, ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window
    * - ``merge``
@@ -71,19 +71,19 @@ Runs
      - R6, R15
      -
    * - ``loops``
-     - a loop of two empty descriptors, 65 and 64 descriptors, 4,097 and 4,096 bytes, WRITE, INDIRECT, ``next`` and head beyond the ring size, a header-only chain, a descriptor read error, each followed by a good chain while eight other queues keep sending; ``DROP_COUNT`` and the error flag
+     - a loop of two empty descriptors, 65 and 64 descriptors, 4,097 and 4,096 bytes, WRITE, INDIRECT, ``next`` and head beyond the ring size, a header-only chain, a descriptor read error, each followed by a good chain while eight other queues keep sending; ``DROP_COUNT`` and the error flag; an error on the heads read of queue 68 (its idx read succeeds), after which it takes no head, even for a later doorbell, while the other fifteen queues of its group keep sending, and sends again once it is programmed and enabled
      - R6, R15
      -
    * - ``stale``
-     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue
+     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues, so the fill register is full and a beat is dropped and fetched again) while a queue is programmed and two are read back
      - R5, R8, R20
      -
    * - ``order``
-     - write responses delayed 1 to 400 cycles, ``awready`` and ``wready`` at 70%; wrap flags over six laps of a ring of four, used entries 24 to 31 across 4 KB (base 0x...1F00), avail heads 120 to 127 across 4 KB, an entry across a page with late tails, a held shadow response, a held index response while more completions retire, short frames on one queue and on 16, a doorbell for every slot
+     - write responses delayed 1 to 400 cycles, ``awready`` and ``wready`` at 70%; wrap flags over six laps of a ring of four, used entries 24 to 31 across 4 KB (base 0x...1F00), avail heads 120 to 127 across 4 KB, an entry across a page with late tails, a held shadow response, a held index response while more completions retire, used-entry and index writes answered with SLVERR, short frames on one queue and on 16, a doorbell for every slot, and registers of idle queues read back while those completions are written
      - R7, R12, R16
      -
    * - ``dirty``
-     - twelve used rings in one bitmap word, flushes, a used-entry response held across a flush, an entry across pages 0x1001F and 0x10020, then the exact bitmap
+     - twelve used rings in one bitmap word, flushes, the same word answering its read and write with SLVERR, a used-entry response held across a flush, an entry across pages 0x1001F and 0x10020, a second flush requested while the first waits for a held bitmap response and the mark of a fresh page waits behind it, then the exact bitmap
      - R18, R19 (specification only)
      -
    * - ``regs``
@@ -105,6 +105,70 @@ Runs
 
 Every run prints ``FIGURE cycles`` and a line with the frames, completions, drops, error responses and dirty pages that it checked. The runs take ``+seed=N`` (default 1), ``+timeout_ns=N``, and ``workload`` takes ``+chains=N``. ``reset_core`` can be given ``+verilator+rand+reset+2`` for a random start state.
 
+Results
+-------
+
+The figures below come from the runs at seed 1 on a 714 ps core clock, with three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Value
+     - Limit
+   * - ``stream_bytes_per_cycle``
+     - ``workload``
+     - 38.55
+     - at least 35.8
+   * - ``merge_bytes_per_cycle`` against ``merge_ideal_bytes_per_cycle``
+     - ``merge``
+     - 47.444 against 47.262 (1.004)
+     - at least 0.98 of the ideal
+   * - ``db_to_ar_cycles``
+     - ``latency``
+     - 6
+     - at most 6
+   * - ``cycles``
+     - ``workload``
+     - 258,461
+     -
+
+The twelve runs take about 9 s of simulation together (``workload`` 4.1 s, each of the others under 1 s), against the limit of 40 s.
+
+The ``loops`` and ``dirty`` runs found two faults of the design against Interface, which are now mended. ``ERROR_COUNT`` missed error beats of avail and bitmap reads, and a flush requested while another was busy was ignored, so the flush bit could read 0 before the mark of a guest write that had its response before the second request reached memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before these runs were extended
+     - Now
+   * - Lines covered
+     - 99.48% (2,295 of 2,307)
+     - 99.91% (2,319 of 2,321)
+   * - Branches covered
+     - 98.75% (1,110 of 1,124)
+     - 99.91% (1,128 of 1,129)
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 18 of 20
+     - 19 of 20
+
+The counters' saturation (``DROP_COUNT`` and ``ERROR_COUNT`` at 2^32 events) is excluded from coverage, with its reason in the sign-off configuration. The only code left uncovered is the default arm of the register sequencer's state case in ``vtx_regs``, which no input reaches because the sequencer uses ten of the sixteen codes. It is not excluded, because an exclusion by its text would also take out the reachable default arms of that module.
+
+The mutants check simulates ``vtx_lane`` as written, with no mutant inside it. The check writes the lane's checksum insertion (a byte stored at a variable position) as an indexed part-select with a negative base, which its simulator reads as zero, so with the lane mutated every run fails with no mutant on. The lane is therefore tested by the runs but not measured by mutants.
+
+Three mutants of the first draw survive:
+
+- A stuck bit 60 in the data of one of the dirty logger's four write-back slots. It shows only when a fresh mark of a page at bit 60 passes through that slot. The workload marks every bit position, but no run steers each bit through each slot.
+- The service scheduler taking queue 16k of the pointer's group as at or after the pointer. This changes only the order in which queues with held heads are served, which the specification leaves free.
+- The write path's round-robin pointer coming out of reset pointing at the other source. This changes only the order of writes to different addresses, which is free.
+
+Before the runs were extended, the mutants check could run only with the lane kept as written, which is how the figures of the first column were taken. A second draw (``--seed 2``) catches 22 of 30 mutants over all modules, below the bar of 26, and 14 of 20 in control logic. Its survivors include per-queue logic of queues that no run uses alone (``queue_active`` of queue 90), the service scheduler's search order, reset values that an enable also clears, the reset synchronizer's scan bypass, and several in the commit retirement, the walk's order counter and the dirty logger's write-back slots. They are still open.
+
 Assumptions
 -----------
 
@@ -118,3 +182,4 @@ The interface specification leaves these points open, and the model takes the re
 - ``ERROR_COUNT`` counts every R beat and every B response with an error.
 - After a core reset, a disabled queue with nothing in flight accepts its registers even when ``Q_LAST_AVAIL`` and ``Q_USED_INDEX`` differ, since software must program it again.
 - A register request raised in the first cycle after a reset ends is served without ``reg_err``.
+- A flush requested while another is busy is a flush of its own, so the bit reads 1 until the marks of every guest write with a response before the second request are written back.

@@ -42,6 +42,7 @@ package vtx_model;
     int index_count_acked;
     bit index_in_flight;
     bit error_flag;
+    bit stopped;                 // an avail read failed, so the queue takes no more heads until enabled again
     int frames_seen;
     int completions_total;
   endclass
@@ -238,7 +239,22 @@ package vtx_model;
       if (step == 0 || step > queue.size)
         return;
       queue.avail_index = index;
-      take_slots(q, index);
+      if (!queue.stopped)
+        take_slots(q, index);
+    endfunction
+
+    // An avail read of the queue failed after the block had taken this many chains of the epoch.
+    static function void avail_failed(int q, int taken);
+      queue_model queue;
+      queue = queues[q];
+      while (queue.chains.size() > taken) begin
+        if (queue.chains[queue.chains.size() - 1].dropped)
+          drops_expected--;
+        void'(queue.chains.pop_back());
+      end
+      queue.next_slot = queue.first_slot + taken;
+      queue.stopped = 1;
+      queue.error_flag = 1;
     endfunction
 
     // REGISTERS
@@ -377,6 +393,7 @@ package vtx_model;
             queue.index_count_written = 0;
             queue.index_count_acked = 0;
             queue.index_in_flight = 0;
+            queue.stopped = 0;
             map_rings(queue_select);
             take_slots(queue_select, queue.avail_index);
           end
@@ -530,11 +547,16 @@ package vtx_model;
       end
       word = data[8 * first +: 64];
       old_word = bench::read_line(line) >> (8 * first);
+      // A word whose read had an error response is written back as all ones.
+      if (bench::is_error_line(line) && word != '1)
+        bench::fail($sformatf("bitmap word at 0x%012h written as 0x%016h after a read error", line * 64 + first, word));
       word_index = (line * 64 + first - dirty_base) / 8;
       for (int b = 0; b < 64; b++)
         if (word[b] && !old_word[b]) begin
           longint unsigned page;
           page = word_index * 64 + b;
+          if (bench::is_error_line(line))
+            page_optional[page] = 1;
           if (page_optional.exists(page))
             continue;
           if (!page_marked_cycle.exists(page) || page_marked_cycle[page] >= aw_cycle)
@@ -673,6 +695,7 @@ package vtx_model;
         queues[q].index_in_flight = 0;
         queues[q].index_count_acked = 0;
         queues[q].error_flag = 0;
+        queues[q].stopped = 0;
         queues[q].indices_known = 0;
       end
       foreach (page_marked_cycle[page])

@@ -481,8 +481,9 @@ module vtx_tb;
     bit [31:0] value;
     longint flush_cycle;
     int polls;
-    write_reg(REG_DIRTY_CONTROL, 3);
+    // Counted from the request, so that the check holds while guest writes go on.
     flush_cycle = core_cycle;
+    write_reg(REG_DIRTY_CONTROL, 3);
     polls = 0;
     do begin
       read_reg(REG_DIRTY_CONTROL, value);

@@ -62,12 +62,24 @@
     longint first_bytes;
     real first_ns;
     real rate;
+    int taken [256];
+    int errors_before;
+    int waited;
     per_queue = 2;
     if ($value$plusargs("chains=%d", per_queue))
       ;
     enable_dirty_log();
+    // Each used ring lies in page q mod 64 of its region, so every bit position of a bitmap word is marked.
+    // The buffers take the larger side of the region beyond the rings.
     for (int q = 0; q < 256; q++) begin
-      guest::place(q, 16, 0);
+      longint unsigned used_page;
+      longint unsigned buffer_first;
+      longint unsigned buffer_end;
+      used_page = q % 64;
+      buffer_first = (used_page < 5 || used_page >= 32) ? 'h5000 : (used_page + 1) * 'h1000;
+      buffer_end = used_page >= 32 ? used_page * 'h1000 : REGION_BYTES;
+      guest::place_at(q, 16, guest::region(q), guest::region(q) + 'h1000, guest::region(q) + used_page * 'h1000 + 'hC00,
+                      guest::region(q) + 'h3000, guest::region(q) + buffer_first, buffer_end - buffer_first, 0);
       program_queue(q);
     end
     for (int q = 0; q < 256; q++) begin
@@ -91,6 +103,48 @@
     $display("FIGURE stream_bytes_per_cycle %0.2f", rate);
     $display("FIGURE sustain_start_ns %0.1f", first_ns);
     $display("FIGURE sustain_end_ns %0.1f", $realtime);
+
+    // One short chain a queue, rung from queue 255 down to 0 with a fixed read latency and far enough apart
+    // that each queue's heads arrive while no other queue waits for the service scheduler.
+    wait_done();
+    read_latency_min = 64;
+    read_latency_max = 64;
+    for (int q = 255; q >= 0; q--) begin
+      void'(guest::add_frame(q, 64, -1));
+      guest::publish(q);
+      ring_published(q);
+      wait_cycles(24);
+    end
+
+    // Every queue's next avail read answers with SLVERR, so every queue sets its error flag and takes no
+    // more heads. ERROR_COUNT is cleared afterwards, since the loops run checks how it counts them.
+    wait_done();
+    read_latency_min = 64;
+    read_latency_max = 256;
+    errors_before = error_responses;
+    for (int q = 0; q < 256; q++) begin
+      taken[q] = vtx_model::queues[q].chains.size();
+      bench::mark_error(guests[q].avail_base);
+      void'(guest::add_frame(q, 64, -1));
+      guest::publish(q);
+      ring_published(q);
+    end
+    waited = 0;
+    while (error_responses < errors_before + 256 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (error_responses != errors_before + 256)
+      bench::fail($sformatf("%0d avail reads answered with SLVERR, 256 expected", error_responses - errors_before));
+    foreach (taken[q])
+      model::avail_failed(q, taken[q]);
+    error_lines.delete();
+    for (int q = 0; q < 256; q++) begin
+      select_queue(q);
+      expect_reg(REG_Q_CONTROL, 32'h5);
+    end
+    write_reg(REG_ERROR_COUNT, 0);
+    errors_at_reset = error_responses;
   endtask
 
   // MERGE
@@ -293,6 +347,9 @@
     int unsigned first;
     int unsigned second;
     int q;
+    longint unsigned region_base;
+    int errors_before;
+    int waited;
     enable_dirty_log();
     q = 16;
     guest::place(q, 256, 0);
@@ -380,12 +437,79 @@
     expect_reg(REG_DROP_COUNT, vtx_model::drops_expected);
     write_reg(REG_DROP_COUNT, 0);
     expect_reg(REG_DROP_COUNT, 0);
+
+    // An error on an avail read sets the error flag, and the queue takes no head until it is enabled again,
+    // while the other queues of its group of sixteen keep sending. The ring starts 4 bytes below a line, so
+    // its idx read succeeds and the heads' read fails.
+    q = 68;
+    region_base = guest::region(q);
+    guest::place_at(q, 16, region_base, region_base + 'h103C, region_base + 'h2000, region_base + 'h3000,
+                    region_base + 'h5000, REGION_BYTES - 'h5000, 0);
+    program_queue(q);
+    for (int other = 64; other < 80; other++)
+      if (other != q) begin
+        guest::place(other, 16, 0);
+        program_queue(other);
+      end
+    for (int k = 0; k < 3; k++)
+      void'(guest::add_frame(q, bench::random_range(100, 600), -1));
+    guest::publish(q);
+    bench::mark_error(guests[q].avail_base + 4);
+    errors_before = error_responses;
+    ring_published(q);
+    waited = 0;
+    while (error_responses == errors_before && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (error_responses == errors_before)
+      bench::fail("the avail read of queue 68 was never answered with its error");
+    model::avail_failed(q, 0);
+    error_lines.delete();
+    for (int k = 0; k < 2; k++)
+      void'(guest::add_frame(q, bench::random_range(100, 600), -1));
+    guest::publish(q);
+    ring_published(q);
+    for (int round = 0; round < 2; round++) begin
+      for (int other = 64; other < 80; other++)
+        if (other != q) begin
+          for (int k = 0; k < 2; k++)
+            void'(guest::add_frame(other, bench::random_range(20, 400), -1));
+          guest::publish(other);
+          ring_published(other);
+        end
+      wait_done();
+    end
+    check_queue_registers(q);
+
+    // programmed and enabled again, it sends from the same slot
+    write_reg(REG_Q_CONTROL, 0);
+    wait_done();
+    program_queue(q);
+    write_reg(REG_Q_CONTROL, 5);
+    for (int k = 0; k < 3; k++)
+      void'(guest::add_frame(q, bench::random_range(100, 600), -1));
+    guest::publish(q);
+    ring_published(q);
+    wait_done();
   endtask
 
   // STALE HEADS AND LATE DOORBELLS
+  bit flooding = 0;
+
+  // Doorbells for the disabled queue 41 in about seven cycles of ten, each taken with no effect.
+  task automatic flood_disabled_queue();
+    while (flooding) begin
+      if (bench::random_chance(70))
+        ring(41, guests[41].avail_index);
+      @(posedge clk_core);
+    end
+  endtask
+
   task automatic test_stale();
     int q;
     bit [15:0] first;
+    bit [15:0] firsts [2];
     q = 40;
     guest::place(q, 16, 0);
     program_queue(q);
@@ -438,6 +562,62 @@
     short_frames(41, 2);
     ring(41, guests[41].avail_index);
     wait_cycles(800);
+
+    // Heads written and rung for while the ring's idx still lags. The doorbell alone makes them valid.
+    guest::place(42, 16, 0);
+    program_queue(42);
+    first = guests[42].avail_index;
+    for (int k = 0; k < 4; k++)
+      void'(guest::add_frame(42, bench::random_range(20, 300), -1));
+    ring(42, first + 4);
+    wait_done();
+    guest::publish(42);
+
+    // Two queues with held heads, rung back to back in turn.
+    for (int k = 0; k < 2; k++) begin
+      guest::place(43 + k, 16, 0);
+      program_queue(43 + k);
+      firsts[k] = guests[43 + k].avail_index;
+      for (int frame = 0; frame < 8; frame++)
+        void'(guest::add_frame(43 + k, bench::random_range(20, 300), -1));
+      guest::publish(43 + k);
+      ring(43 + k, firsts[k] + 1);
+    end
+    wait_done();
+    wait_cycles(50);
+    for (int step = 2; step <= 8; step++)
+      for (int k = 0; k < 2; k++)
+        ring(43 + k, firsts[k] + step);
+    wait_done();
+
+    // Sixteen queues miss at once while doorbells of the disabled queue keep coming, so that head beats
+    // meet doorbell issues in consecutive cycles. Meanwhile a queue is programmed and two are read back,
+    // so that register accesses wait for the context words.
+    for (int other = 45; other < 61; other++) begin
+      guest::place(other, 16, 0);
+      program_queue(other);
+      for (int frame = 0; frame < 8; frame++)
+        void'(guest::add_frame(other, bench::random_range(20, 300), -1));
+      guest::publish(other);
+    end
+    read_latency_min = 64;
+    read_latency_max = 72;
+    for (int other = 45; other < 61; other++)
+      ring(other, guests[other].avail_index - 7);
+    flooding = 1;
+    fork
+      flood_disabled_queue();
+    join_none
+    guest::place(61, 16, 0);
+    program_queue(61);
+    check_queue_registers(q);
+    check_queue_registers(42);
+    flooding = 0;
+    read_latency_min = 64;
+    read_latency_max = 256;
+    for (int other = 45; other < 61; other++)
+      ring_published(other);
+    wait_done();
   endtask
 
   // COMPLETION ORDER
@@ -512,6 +692,15 @@
     hold_responses = 0;
     wait_done();
 
+    // Used-entry and index writes answered with SLVERR are counted and otherwise taken as responses.
+    guest::place(87, 8, 0);
+    program_queue(87);
+    bench::mark_error(guests[87].used_base);
+    short_frames(87, 5);
+    ring_published(87);
+    wait_done();
+    error_lines.delete();
+
     // short frames on many queues at once, and a doorbell for every slot of one queue
     for (int q = 52; q < 68; q++) begin
       guest::place(q, 16, 0);
@@ -526,6 +715,12 @@
     short_frames(84, 40);
     for (int k = 1; k <= 40; k++)
       ring(84, guests[84].avail_index - 40 + k);
+
+    // registers of idle queues read back while the commit unit uses the used words
+    for (int round = 0; round < 4; round++) begin
+      check_queue_registers(48);
+      check_queue_registers(87);
+    end
   endtask
 
   // DIRTY LOGGING
@@ -535,6 +730,9 @@
     longint unsigned held_page;
     bit [63:0] word;
     bit [31:0] control;
+    longint unsigned fresh_used;
+    longint second_flush_cycle;
+    int waited;
     enable_dirty_log();
     write_delay_min = 1;
     write_delay_max = 200;
@@ -555,6 +753,18 @@
       flush_dirty_log();
     end
     model::check_bitmap();
+
+    // The same word answers its read and write with SLVERR. The errors are only counted, so the word is still
+    // written back with every mark.
+    bench::mark_error(vtx_model::dirty_base + 8 * ((window >> 12) / 64));
+    for (int q = 60; q < 72; q++) begin
+      short_frames(q, 2);
+      ring_published(q);
+    end
+    wait_done();
+    flush_dirty_log();
+    model::check_bitmap();
+    error_lines.delete();
 
     // A mark waits for the response of the write it covers. The flush that starts while that response is held
     // covers the write, so it stays busy until the response and the mark have landed.
@@ -593,9 +803,48 @@
     wait_done();
     flush_dirty_log();
 
+    // A flush requested while another is busy covers the guest writes before it. The first flush waits in
+    // its last step for a held bitmap response, while the used entry of a fresh page gets its response.
+    for (int q = 60; q < 72; q++) begin
+      short_frames(q, 1);
+      ring_published(q);
+    end
+    wait_done();
+    fresh_used = 64'h00AF_0000_0800;
+    guest::place_at(74, 8, guest::region(74), guest::region(74) + 'h1000, fresh_used, guest::region(74) + 'h3000,
+                    guest::region(74) + 'h5000, REGION_BYTES - 'h5000, 0);
+    program_queue(74);
+    held_line = (vtx_model::dirty_base + 8 * ((window >> 12) / 64)) >> 6;
+    hold_responses = 1;
+    write_reg(REG_DIRTY_CONTROL, 3);
+    short_frames(74, 1);
+    ring_published(74);
+    waited = 0;
+    while (!vtx_model::page_marked_cycle.exists(fresh_used >> 12) && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    read_reg(REG_DIRTY_CONTROL, control);
+    if (!control[1])
+      bench::fail("flush ended while its bitmap write waits for its response");
+    wait_cycles(400);
+    second_flush_cycle = core_cycle;
+    write_reg(REG_DIRTY_CONTROL, 3);
+    hold_responses = 0;
+    waited = 0;
+    do begin
+      read_reg(REG_DIRTY_CONTROL, control);
+      waited++;
+    end while (control[1] && waited < 400);
+    word = bench::read_le(vtx_model::dirty_base + 8 * ((fresh_used >> 12) / 64), 8);
+    if (vtx_model::page_marked_cycle.exists(fresh_used >> 12) &&
+        vtx_model::page_marked_cycle[fresh_used >> 12] < second_flush_cycle && !word[(fresh_used >> 12) % 64])
+      bench::fail("a flush requested while another was busy ended without the mark of a write before it");
+    wait_done();
+
     // more traffic while logging, then the exact bitmap
-    for (int q = 60; q < 74; q++) begin
-      short_frames(q, 2);
+    for (int q = 60; q < 75; q++) begin
+      short_frames(q, q == 73 ? 2 : 3);
       ring_published(q);
     end
   endtask
