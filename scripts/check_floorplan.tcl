@@ -326,9 +326,10 @@ if {$routed} {
 # Chains are stitched after the first global placement, so the floorplan has
 # none. A chain runs from scan_in to scan_out through the SI pins, and each
 # link may pass buffers and inverters. The SDFH flops have only QN, so every
-# flop inverts too.
+# flop inverts too. Timing repair also uses the clock buffers and inverters
+# (CKINVDC) as plain ones.
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 proc is_flop {inst} {
@@ -360,7 +361,7 @@ proc scan_links {net} {
         set output [[$inst getFirstOutput] getNet]
         if {$output ne "NULL" && ![dict exists $seen [$output getId]]} {
           dict set seen [$output getId] 1
-          set inverts [string match INV* [[$inst getMaster] getName]]
+          set inverts [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
           lappend queue [list $output [expr {$inversions + $inverts}]]
         }
       }
