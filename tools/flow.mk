@@ -10,3 +10,8 @@ SYNTHESIS_INPUTS = design.json $(shell find rtl -type f 2>/dev/null | sort) \
 # openroad can't read its databases, so layouts leave it as DEF.
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# EQUIVALENCE
+# eqcheck proves a netlist against gatesyn's reference of the RTL, guided by
+# the stages that synthesis leaves. Arguments: netlist, stages, work folder.
+EQUIVALENCE = tools/equivalence.sh
