@@ -280,6 +280,19 @@ signoff: final signoff-views
 	done; \
 	exit $$status
 
+# EQUIVALENCE
+# The final netlist, with its scan flops, buffers and clock tree, is proved
+# equal to the RTL with scan_en and scan_mode held at 0, and only a complete
+# proof passes. The stages that synthesis leaves guide the search, so a copy
+# named by NETLIST_RESULTS needs its synthesis stages as well (STAGES).
+STAGES ?= $(NETLIST_RESULTS)/stages
+
+.PHONY: equiv
+
+equiv: $(NETLIST_NEEDS)
+	@$(call timed,equiv,EQUIVALENCE_THREADS=$(NUM_CORES) $(EQUIVALENCE) \
+		$(NETLIST_RESULTS)/6_final.v $(STAGES) $(BUILD)/equiv)
+
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, and the last line counts
 # them. The flow goes through detailed routing and the ECO to the final

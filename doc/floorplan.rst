@@ -168,3 +168,10 @@ Placement
 Global placement aims at a density of 0.60, timing-driven and routability-driven, with the ports buffered. Flops are swapped for their scan twins after the floorplan, and the chains are stitched after global placement. Resizing and repair follow, then detailed placement. The placed layout is written as DEF (``placed.def``) with a picture (``placed.png``) beside the flow's databases in ``build/vtx``.
 
 Each ``make`` stage (``synth``, ``floorplan``, ``place``) runs again only when the content of its inputs changes or its result is missing. The inputs are the previous stage's result, the scripts and settings that the stage reads, and the rewritten platform files.
+
+Routing and ECO
+---------------
+
+Signals and the clock route on M2 to M7. Global routing keeps more of M2 and M3 free for the detailed router's pin access (adjustments of 0.45 and 0.35, 0.20 above), repairs timing and antennas, and detailed routing must end with no violation. Hold is repaired to a margin of 10 ps after the tree and at global routing, and the ECO repairs setup to a margin of 5 ps.
+
+An ECO stage then works on the routed database with parasitics extracted from its wires. It repairs hold with the fast corner alone and setup with the slow corner alone, each in a session of its own, because the ports' reference register for the port budgets is picked from the corners loaded. Cells that were there before are locked during legalization, and only the nets of added, resized or moved cells are routed again. The router must again end with no violation. The final stage fills the rows, writes the netlist, DEF and SPEF, and merges the GDS from the seven-layer views. ``make slack`` times the final layout in both modes at both corners, one session each.
