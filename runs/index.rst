@@ -75,4 +75,14 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - 0
      - 38,950
-     - Notch edge, Sign-off
+     - Notch edge
+   * - G
+     - commit "Widen the M7 straps to 0.544 um...", with the read error count and the second flush
+     - GDS, whole sign-off
+     - +5.7, sign-off +16.7 (placed +12.8)
+     - 0
+     - +11.0, sign-off +10.6
+     - 0
+     - 0
+     - 38,696
+     - Sign-off

@@ -1,6 +1,10 @@
 include = "signoff/vtx.limits.toml"
 design = "design.json"
 
+# The port audit of the timing checks took 65 minutes on the first routed
+# layout, over the default time-out of 60.
+patience = 3
+
 # LAYOUT FOLDER
 # A copy of a layout can be judged with -D results=FOLDER.
 [vars]
