@@ -309,7 +309,7 @@ signoff-views:
 		$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 signoff-ci: signoff-views
-	signoff run signoff/vtx.toml --only lock,design,bench --out $(BUILD)/signoff-ci -j $(NUM_CORES)
+	signoff run signoff/vtx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(NUM_CORES)
 
 test:
 	@passed=0; failed=0; \
