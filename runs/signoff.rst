@@ -63,6 +63,6 @@ The ``power`` check counts each macro at the power that the specification gives 
 Open
 ----
 
-- The proof of the final netlist against the RTL by the equivalence checker ran out of its hour undecided. Sign-off's own ``equiv`` and ``rtl`` checks pass, with 467 of 110,716 compare points of the commit unit's address arrays resting on random runs (``[[retimed]]``).
+- The proof of the final netlist against the RTL by the equivalence checker ran out of its hour undecided, on run A with two threads and on run G with eight. A synthesis of the same RTL that leaves out the rewrites hardest to prove did no better on its own netlist: after an hour with four threads all 146,610 points were open and none had been compared. Proving unit by unit would need a synthesis that keeps the units apart, which was not tried. Sign-off's own ``equiv`` and ``rtl`` checks pass, with 467 of 110,716 compare points of the commit unit's address arrays resting on random runs (``[[retimed]]``).
 - A second draw of mutants (``--seed 2``) caught 22 of 30, under the bar (Testbench). The lane is kept out of the draw, because the check cannot simulate its checksum store.
 - Placed cells are 151,105 against the planned 78,000, under the ceiling of 156,000.
