@@ -10,4 +10,5 @@ vtx
    commit
    floorplan
    testbench
+   integration
    design_review
