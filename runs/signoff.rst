@@ -14,7 +14,16 @@ The four that failed share one tool run, the port audit, which had not finished 
    ERROR clocks       0 of 1 items passed, 5419 s
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
-On run A the same audit finished in 65 minutes and all four checks passed (First routes). The configuration now sets ``patience = 3``, and the four checks run again on run G. Until then they stand in signoff/pending.
+On run A the same audit finished in 65 minutes and all four checks passed (First routes). The configuration now sets ``patience = 3``, and the four checks ran again on the same copy of run G (``--only clocks,sdc,constrained,exceptions``). All four passed after 74 minutes:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 4438 s
+   PASS  constrained  19 of 19 items passed, 4439 s
+   PASS  clocks       16 of 16 items passed, 4439 s
+   PASS  sdc          21 of 21 items passed, 4440 s
+
+Every check of the sign-off command has therefore passed on run G, in two runs. No single whole run has yet given SIGNOFF PASS, since a whole run with the new patience takes about two hours and was not repeated.
 
 Figures
 -------
