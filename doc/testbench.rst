@@ -40,6 +40,7 @@ Models and checks
 - A bitmap write must carry exactly the 8 strobes of its word, never clear a bit, and set only pages whose guest writes had their responses before its address. A word whose read had an error response must be written as all ones. After a flush the bitmap must hold every page of a guest write that had its response before the flush request was raised, and at the end of a run it must equal the pages written.
 - Port assertions: no ``valid`` or ``ready`` output high at any edge while its domain's reset input is low, no unknown control output after reset, requests held stable until their handshake (AR, AW, W, stream), arlen and awlen at most 63, no burst across 4 KB, address bits 63:48 zero, IDs in their ranges, descriptor and bitmap reads of one beat, buffer reads within the max-read-request size, no read ID reused before its last beat, ``wlast`` on the last beat, full ``tkeep`` but on the last word, a last word's ``tkeep`` contiguous from byte 0, and the four-phase order of ``reg_req`` and ``reg_ack``.
 - At the end of every run the bench waits until every expected frame and completion has been seen, then compares the rings in memory, ``DROP_COUNT``, ``ERROR_COUNT`` and ``FRAME_COUNT``, and the per-queue registers of up to eight queues, and flushes and compares the bitmap when logging is on.
+- After that the block has nothing left to read, write or send, so ``m_axi_arvalid``, ``m_axi_awvalid`` and ``tx_axis_tvalid`` must stay low for 2,000 cycles.
 
 A watchdog ends a run with ``BENCH FAIL`` after 200 us (400 us for ``workload``), and a run stops after 20 failures.
 
@@ -67,7 +68,7 @@ Runs
      - R5, R9
      - ``FIGURE db_to_ar_cycles``, the worst over hits; fails when no hit happened
    * - ``chains``
-     - one to six buffers a chain with empty descriptors, 4 KB crossings, odd alignment, every max-read-request size, checksum at odd and even ``csum_start``, at the frame end and out of range, a header split over three buffers, a 4,096-byte frame, a buffer read error, and two queues of one lane with 4,108-byte chains of four 1,027-byte buffers and interleaved descriptors
+     - one to six buffers a chain with empty descriptors, 4 KB crossings, odd alignment, every max-read-request size, checksum at odd and even ``csum_start``, at the frame end and out of range, a header split over three buffers, a 4,096-byte frame, a buffer read error, 4,096-byte frames on every lane but the last at the smallest read size with a fixed read latency of 256 cycles, whose reads wait for free tags while twelve short chains on each of two queues of the last lane are walked and granted behind them, and two queues of one lane with 4,108-byte chains of four 1,027-byte buffers and interleaved descriptors
      - R6, R15
      -
    * - ``loops``
@@ -79,19 +80,19 @@ Runs
      - R5, R8, R20
      -
    * - ``order``
-     - write responses delayed 1 to 400 cycles, ``awready`` and ``wready`` at 70%; wrap flags over six laps of a ring of four, used entries 24 to 31 across 4 KB (base 0x...1F00), avail heads 120 to 127 across 4 KB, an entry across a page with late tails, a held shadow response, a held index response while more completions retire, used-entry and index writes answered with SLVERR, short frames on one queue and on 16, a doorbell for every slot, and registers of idle queues read back while those completions are written
+     - write responses delayed 1 to 400 cycles, ``awready`` and ``wready`` at 70%; wrap flags over six laps of a ring of four, used entries 24 to 31 across 4 KB (base 0x...1F00), avail heads 120 to 127 across 4 KB, an entry across a page with late tails, a held shadow response, a held index response while more completions retire, used-entry and index writes answered with SLVERR, short frames on one queue and on 16, a doorbell for every slot, and registers of idle queues read back for as long as those completions are written
      - R7, R12, R16
      -
    * - ``dirty``
-     - twelve used rings in one bitmap word, flushes, the same word answering its read and write with SLVERR, a used-entry response held across a flush, an entry across pages 0x1001F and 0x10020, a second flush requested while the first waits for a held bitmap response and the mark of a fresh page waits behind it, then the exact bitmap
+     - ``arready`` at 60%, twelve used rings in one bitmap word, flushes, the same word answering its read and write with SLVERR, a used-entry response held across a flush, an entry across pages 0x1001F and 0x10020, a second flush requested while the first waits for a held bitmap response and the mark of a fresh page waits behind it, a used ring 4 bytes below a page boundary, whose index lies alone in its page, a used ring of 1,024 entries started at index 600, whose first entries lie in its second page, then the exact bitmap
      - R18, R19 (specification only)
      -
    * - ``regs``
-     - reset values, reserved bits, refused values, unmapped and unaligned addresses, refused writes to an enabled queue, a queue disabled with chains in flight and heads held whose new bases are refused until it is idle and whose old heads are never used, counters cleared by writes
+     - reset values, the two indices of every queue written one after the other before it was ever enabled (the queue stays idle), reserved bits, refused values, unmapped and unaligned addresses, refused writes to an enabled queue, a queue disabled with chains in flight and heads held whose new bases are refused until it is idle and whose old heads are never used, counters cleared by writes
      - R17
      -
    * - ``reset_core``
-     - 20 ns core resets in mid-read, mid-write and mid-frame, a doorbell and a register read raised in the first cycle after each, a read during a long core reset (``reg_err``, data 0), each queue programmed again and clean traffic
+     - 20 ns core resets in mid-read, mid-write, while a read address and then a write address wait for ``arready`` or ``awready``, and mid-frame, a doorbell and a register read raised in the first cycle after each, a read during a long core reset (``reg_err``, data 0), each queue programmed again and clean traffic
      - R1, R2, R3, R4
      -
    * - ``reset_reg``
@@ -134,7 +135,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - 258,461
      -
 
-The twelve runs take about 9 s of simulation together (``workload`` 4.1 s, each of the others under 1 s), against the limit of 40 s.
+The twelve runs take about 12 s of simulation together on a shared machine (``workload`` 3.8 s, ``regs`` 1.8 s, each of the others about 1 s or less), against the limit of 40 s.
 
 The ``loops`` and ``dirty`` runs found two faults of the design against Interface, which are now mended. ``ERROR_COUNT`` missed error beats of avail and bitmap reads, and a flush requested while another was busy was ignored, so the flush bit could read 0 before the mark of a guest write that had its response before the second request reached memory.
 
@@ -161,13 +162,72 @@ The counters' saturation (``DROP_COUNT`` and ``ERROR_COUNT`` at 2^32 events) is 
 
 The mutants check simulates ``vtx_lane`` as written, with no mutant inside it. The check writes the lane's checksum insertion (a byte stored at a variable position) as an indexed part-select with a negative base, which its simulator reads as zero, so with the lane mutated every run fails with no mutant on. The lane is therefore tested by the runs but not measured by mutants.
 
-Three mutants of the first draw survive:
+Three mutants of the first draw survive, before and after the additions below:
 
 - A stuck bit 60 in the data of one of the dirty logger's four write-back slots. It shows only when a fresh mark of a page at bit 60 passes through that slot. The workload marks every bit position, but no run steers each bit through each slot.
 - The service scheduler taking queue 16k of the pointer's group as at or after the pointer. This changes only the order in which queues with held heads are served, which the specification leaves free.
 - The write path's round-robin pointer coming out of reset pointing at the other source. This changes only the order of writes to different addresses, which is free.
 
-Before the runs were extended, the mutants check could run only with the lane kept as written, which is how the figures of the first column were taken. A second draw (``--seed 2``) catches 22 of 30 mutants over all modules, below the bar of 26, and 14 of 20 in control logic. Its survivors include per-queue logic of queues that no run uses alone (``queue_active`` of queue 90), the service scheduler's search order, reset values that an enable also clears, the reset synchronizer's scan bypass, and several in the commit retirement, the walk's order counter and the dirty logger's write-back slots. They are still open.
+Before the runs were extended, the mutants check could run only with the lane kept as written, which is how the figures of the first column were taken.
+
+A second draw (``--seed 2``) is harder. We added these checks and stimuli for its survivors, each written from Interface and aimed at the class of fault rather than at one mutant:
+
+- The two indices of every queue are written one after the other before it is enabled, and the queue must stay idle. This covers the per-queue active flags of all 256 queues.
+- Nothing may move at the ports after the last completion. This catches retirement logic that writes the same used index again and again.
+- Core resets arrive while a read address and then a write address wait for their ready.
+- Bitmap reads see ``arready`` at 60%. One used ring lies 4 bytes below a page boundary, and one of 1,024 entries starts at index 600.
+- 4 KB frames at the smallest read size wait for read tags while short chains of another lane are walked and granted.
+- Registers of idle queues are read for the whole of the order run's last burst of completions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - Default, all modules
+     - 28 of 30
+     - 28 of 30
+   * - Default, control logic
+     - 19 of 20
+     - 19 of 20
+   * - ``--seed 2``, all modules
+     - 22 of 30
+     - 24 of 30
+   * - ``--seed 2``, control logic
+     - 14 of 20
+     - 14 of 20
+
+The second draw still misses the bar of 26 over all modules. Its survivors are listed below with the reason that we leave each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - Walk: bit 3 of the order counter stuck at 0
+     - The counter never reaches 8. It counts granted chains waiting for their buffer reads, and the chain being issued still holds one of the eight contexts, so at most seven wait.
+   * - Service scheduler: queue 16k + 10 taken as at or after the pointer, and group 13 taken as after it
+     - Only the order in which eligible queues are served changes. Interface states no order between queues.
+   * - Commit retirement: the mark of an index-table entry cleared in every cycle but an allocation
+     - The index write's own mark is lost, which shows only when no retirement of that queue's entries marks the same page. Neither the ring 4 bytes below a page nor the 1,024-entry ring started at index 600 showed it (the second was checked on this mutant alone, after the draw was run), so the retirement's own marks appear to cover the index's page too. We have not found a layout that separates them.
+   * - Dirty logger: the read-request handshake term inverted in a write-back slot's state
+     - The slot leaves the read-request state a cycle or two before its address is taken, but the slot number and address are latched by then, so the read, its data and the write-back are unchanged. We found no sequence that shows it.
+   * - Avail: a queue left pending after it starts a fetch
+     - The held count marks the fetch, so the queue is not offered while its fetch is in flight, and the fetch's beat sets the pending flag again.
+   * - Merge: the priority mask updated only when no lane has a word
+     - Only the order of words between lanes changes, which Interface leaves free.
+   * - Reset synchronizer: the scan bypass stuck at 0
+     - It shows only with ``scan_mode`` high. Interface defines only ``scan_mode`` at 0.
+   * - Dirty logger: ``w_sent`` never set by the data handshake
+     - The write path takes the logger's data only after its address, and in that cycle the write ends, so ``w_sent`` is never needed.
+   * - Avail: held counts not cleared by the core reset
+     - Enabling a queue clears its held count, and after a core reset no queue takes a head before it is programmed and enabled.
+   * - Commit: the shadow-state register access allowed in a cycle of the pipeline's own access
+     - A register access must meet the pipeline's access in exactly that cycle. The order run's reads during a burst did not hit it.
+   * - Write path: the address channel's registers not reset
+     - The core resets while a write address waits for ``awready`` did not show it. We have not found the sequence that does.
 
 Assumptions
 -----------

@@ -532,6 +532,17 @@ module vtx_tb;
     end
     if (stream_partial != 0)
       bench::fail("a frame on the stream was left without tlast");
+
+    // NOTHING LEFT TO MOVE
+    // Every chain is completed and the bitmap is flushed, so any further read, write or stream word is spurious.
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge clk_core);
+      if (m_axi_arvalid || m_axi_awvalid || tx_axis_tvalid) begin
+        bench::fail($sformatf("%s after the last completion", m_axi_arvalid ? "a read" : m_axi_awvalid ? "a write" :
+                                                                "a stream word"));
+        break;
+      end
+    end
     completions = 0;
     foreach (vtx_model::queues[q])
       completions += vtx_model::queues[q].completions_total;

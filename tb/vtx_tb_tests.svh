@@ -309,6 +309,27 @@
     wait_done();
     error_lines.delete();
 
+    // At the smallest read size a 4,096-byte frame takes 64 buffer reads, so with a fixed read latency of 256
+    // cycles its reads wait for free tags. Short chains of the last lane keep being walked and granted meanwhile,
+    // until every chain context waits for its buffer reads.
+    write_reg(REG_CONTROL, 0);
+    read_latency_min = 256;
+    read_latency_max = 256;
+    lengths = '{4108};
+    for (int k = 0; k < 4; k++)
+      for (int q = 0; q < vtx_model::lanes - 1; q++)
+        void'(chain_of(q, lengths, 0, 0, 0));
+    short_frames(vtx_model::lanes - 1, 12);
+    short_frames(2 * vtx_model::lanes - 1, 12);
+    for (int q = 0; q < 2 * vtx_model::lanes; q++) begin
+      guest::publish(q);
+      ring_published(q);
+    end
+    wait_done();
+    write_reg(REG_CONTROL, 3);
+    read_latency_min = 64;
+    read_latency_max = 256;
+
     // Two queues on one lane, each with a 4,108-byte chain of four 1,027-byte buffers, their descriptors
     // interleaved in one table, so that neither frame fits the lane while the other is staged.
     a = 8;
@@ -716,8 +737,8 @@
     for (int k = 1; k <= 40; k++)
       ring(84, guests[84].avail_index - 40 + k);
 
-    // registers of idle queues read back while the commit unit uses the used words
-    for (int round = 0; round < 4; round++) begin
+    // registers of idle queues read back for as long as the commit unit writes completions
+    for (int round = 0; round < 4 || (round < 40 && !(model::all_done() && bus_quiet())); round++) begin
       check_queue_registers(48);
       check_queue_registers(87);
     end
@@ -736,6 +757,7 @@
     enable_dirty_log();
     write_delay_min = 1;
     write_delay_max = 200;
+    arready_percent = 60;
 
     // Twelve used rings in twelve pages of one 256 KB window share one bitmap word.
     window = 64'h00AC_0000_0000;
@@ -842,6 +864,28 @@
       bench::fail("a flush requested while another was busy ended without the mark of a write before it");
     wait_done();
 
+    // A used ring 4 bytes below a page boundary has its index alone in the first page.
+    guest::place_at(75, 8, guest::region(75), guest::region(75) + 'h1000, 64'h00B0_0000_0FFC, guest::region(75) + 'h3000,
+                    guest::region(75) + 'h5000, REGION_BYTES - 'h5000, 0);
+    program_queue(75);
+    for (int round = 0; round < 3; round++) begin
+      short_frames(75, 3);
+      ring_published(75);
+      wait_done();
+      flush_dirty_log();
+    end
+
+    // A used ring of 1,024 entries over three pages, started at index 600, so that the first completions'
+    // entries lie in its second page and only the index writes touch the first.
+    guest::place_at(76, 1024, guest::region(76), guest::region(76) + 'h4000, guest::region(76) + 'h5000,
+                    guest::region(76) + 'h8000, guest::region(76) + 'hC000, REGION_BYTES - 'hC000, 600);
+    model::learn_indices(76, 600, 600);
+    program_queue(76);
+    short_frames(76, 3);
+    ring_published(76);
+    wait_done();
+    flush_dirty_log();
+
     // more traffic while logging, then the exact bitmap
     for (int q = 60; q < 75; q++) begin
       short_frames(q, q == 73 ? 2 : 3);
@@ -891,6 +935,16 @@
     foreach (unmapped[i]) begin
       read_refused(unmapped[i]);
       write_refused(unmapped[i], 0);
+    end
+
+    // Software may write the two indices one after the other on every queue that was never enabled.
+    for (int q = 0; q < 256; q++) begin
+      write_reg(REG_QUEUE_SELECT, q);
+      write_reg(REG_Q_LAST_AVAIL, 16'(q + 1));
+      write_reg(REG_Q_USED_INDEX, 16'(q + 3));
+      expect_reg(REG_Q_CONTROL, 32'h2);
+      write_reg(REG_Q_LAST_AVAIL, 0);
+      write_reg(REG_Q_USED_INDEX, 0);
     end
 
     // per-queue registers of an idle queue
@@ -1067,6 +1121,30 @@
     first_cycle_access(1);
     for (int q = 0; q < 6; q++)
       reprogram(q, 16, guest::region(q + 110));
+
+    // A read address and then a write address offered and still waiting for ready when the reset comes
+    for (int channel = 0; channel < 2; channel++) begin
+      if (channel == 0)
+        arready_percent = 0;
+      else
+        awready_percent = 0;
+      traffic(0, 6, 2, 600);
+      waited = 0;
+      while (!(channel == 0 ? m_axi_arvalid : m_axi_awvalid) && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 4000)
+        bench::fail($sformatf("no %s address offered before the reset", channel == 0 ? "read" : "write"));
+      wait_cycles(3);
+      reset_core();
+      wait_cycles(40);
+      arready_percent = 100;
+      awready_percent = 100;
+      for (int q = 0; q < 6; q++)
+        reprogram(q, 16, guest::region(q + 130 + 6 * channel));
+      enable_dirty_log();
+    end
 
     // mid-frame, with the stream slowed down
     tready_mode = 3;
