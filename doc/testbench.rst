@@ -41,6 +41,8 @@ Models and checks
 - Port assertions: no ``valid`` or ``ready`` output high at any edge while its domain's reset input is low, no unknown control output after reset, requests held stable until their handshake (AR, AW, W, stream), arlen and awlen at most 63, no burst across 4 KB, address bits 63:48 zero, IDs in their ranges, descriptor and bitmap reads of one beat, buffer reads within the max-read-request size, no read ID reused before its last beat, ``wlast`` on the last beat, full ``tkeep`` but on the last word, a last word's ``tkeep`` contiguous from byte 0, and the four-phase order of ``reg_req`` and ``reg_ack``.
 - At the end of every run the bench waits until every expected frame and completion has been seen, then compares the rings in memory, ``DROP_COUNT``, ``ERROR_COUNT`` and ``FRAME_COUNT``, and the per-queue registers of up to eight queues, and flushes and compares the bitmap when logging is on.
 - After that the block has nothing left to read, write or send, so ``m_axi_arvalid``, ``m_axi_awvalid`` and ``tx_axis_tvalid`` must stay low for 2,000 cycles.
+- A core reset leaves every queue disabled and no dirty mark held, so from the reset until the next request that enables a queue, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``tx_axis_tvalid`` must stay low. This covers every run, including the reset at its start.
+- A read of ``Q_SHADOW_INDEX`` of an idle queue must give its last completion count exactly. A read of a busy queue must lie between the completions posted before the request was raised and the chains handed out when it is answered.
 
 A watchdog ends a run with ``BENCH FAIL`` after 200 us (400 us for ``workload``), and a run stops after 20 failures.
 
@@ -80,11 +82,11 @@ Runs
      - R5, R8, R20
      -
    * - ``order``
-     - write responses delayed 1 to 400 cycles, ``awready`` and ``wready`` at 70%; wrap flags over six laps of a ring of four, used entries 24 to 31 across 4 KB (base 0x...1F00), avail heads 120 to 127 across 4 KB, an entry across a page with late tails, a held shadow response, a held index response while more completions retire, used-entry and index writes answered with SLVERR, short frames on one queue and on 16, a doorbell for every slot, and registers of idle queues read back for as long as those completions are written
+     - write responses delayed 1 to 400 cycles, ``awready`` and ``wready`` at 70%; wrap flags over six laps of a ring of four, used entries 24 to 31 across 4 KB (base 0x...1F00), avail heads 120 to 127 across 4 KB, an entry across a page with late tails, a held shadow response, a held index response while more completions retire, used-entry and index writes answered with SLVERR, short frames on one queue and on 16, a doorbell for every slot, registers of idle queues read back for as long as those completions are written, then twelve queues started at indices 4,096 apart completing 24 short frames each while ``Q_SHADOW_INDEX`` of a busy and of an idle queue is read and ``Q_SIZE`` and ``Q_USED_INDEX`` of a queue that was never enabled are written and read back, one access after another at random gaps of 0 to 6 cycles
      - R7, R12, R16
      -
    * - ``dirty``
-     - ``arready`` at 60%, twelve used rings in one bitmap word, flushes, the same word answering its read and write with SLVERR, a used-entry response held across a flush, an entry across pages 0x1001F and 0x10020, a second flush requested while the first waits for a held bitmap response and the mark of a fresh page waits behind it, a used ring 4 bytes below a page boundary, whose index lies alone in its page, a used ring of 1,024 entries started at index 600, whose first entries lie in its second page, then the exact bitmap
+     - ``arready`` at 60%, twelve used rings in one bitmap word, flushes, the same word answering its read and write with SLVERR, a used-entry response held across a flush, an entry across pages 0x1001F and 0x10020, a second flush requested while the first waits for a held bitmap response and the mark of a fresh page waits behind it, a used ring 4 bytes below a page boundary, whose index lies alone in its page, a used ring of 1,024 entries started at index 600, whose first entries lie in its second page, eight used rings 4 bytes below a page boundary completing together with bitmap reads at 25% ``arready`` and the exact bitmap after each of three flushes, then the exact bitmap
      - R18, R19 (specification only)
      -
    * - ``regs``
@@ -92,7 +94,7 @@ Runs
      - R17
      -
    * - ``reset_core``
-     - 20 ns core resets in mid-read, mid-write, while a read address and then a write address wait for ``arready`` or ``awready``, and mid-frame, a doorbell and a register read raised in the first cycle after each, a read during a long core reset (``reg_err``, data 0), each queue programmed again and clean traffic
+     - 20 ns core resets in mid-read, mid-write, while a read address and then a write address wait for ``arready`` or ``awready``, in each phase of a write (data offered while its address waits, data waiting after its address was taken, response outstanding) with every request taken at once afterwards, and mid-frame, a doorbell and a register read raised in the first cycle after each, a read during a long core reset (``reg_err``, data 0), each queue programmed again and clean traffic
      - R1, R2, R3, R4
      -
    * - ``reset_reg``
@@ -132,10 +134,10 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - at most 6
    * - ``cycles``
      - ``workload``
-     - 258,461
+     - 260,460
      -
 
-The twelve runs take about 12 s of simulation together on a shared machine (``workload`` 3.8 s, ``regs`` 1.8 s, each of the others about 1 s or less), against the limit of 40 s.
+The twelve runs took 13.7 s and 19.2 s of simulation together in two sign-off bench checks on a shared machine (``workload`` 5.5 to 6.9 s, ``regs`` 1.3 to 2.3 s, ``order`` 1.2 to 1.9 s, ``reset_core`` 1.1 to 1.8 s, each of the others 1.6 s or less), against the limit of 40 s. The time grows with the load of the machine.
 
 The ``loops`` and ``dirty`` runs found two faults of the design against Interface, which are now mended. ``ERROR_COUNT`` missed error beats of avail and bitmap reads, and a flush requested while another was busy was ignored, so the flush bit could read 0 before the mark of a guest write that had its response before the second request reached memory.
 
@@ -179,26 +181,40 @@ A second draw (``--seed 2``) is harder. We added these checks and stimuli for it
 - 4 KB frames at the smallest read size wait for read tags while short chains of another lane are walked and granted.
 - Registers of idle queues are read for the whole of the order run's last burst of completions.
 
+Four survivors were left after that with no reason beyond a missing test. We read the RTL around each only to find which behaviour at the ports its class of fault changes, and added these checks and stimuli:
+
+- Index pages. The commit unit's index table holds up to four queues whose used-index writes are in flight, and each entry marks the page of its own index write. A single ring 4 bytes below a page only ever used the first entry. The ``dirty`` run now completes eight such rings together, so several entries are busy at once and each index page is marked by its index write alone, and compares the exact bitmap after each of three flushes. With the mark of one entry lost, the flush ends without the mark of that queue's index page.
+- Shadow-state registers under load. ``Q_SHADOW_INDEX`` reads and the shadow writes of ``Q_SIZE`` and ``Q_USED_INDEX`` share a memory with the commit pipeline, which has priority. The ``order`` run now reads and writes them, one access after another, while twelve queues started 4,096 indices apart complete 288 chains, and checks each read against the model (see Models and checks). With the register access allowed in a cycle of the pipeline's own access, reads return another queue's count and writes to the spare queue are lost.
+- Quiet after a core reset. A write address that waits for ``awready`` when the core reset asserts must not be offered again afterwards. The bench now fails any request or stream word between a core reset and the next enable, and the ``reset_core`` run resets the core in each phase of a write and then takes every request at once. A write address register left out of the reset is caught at the first cycle after the port gates open.
+- Bitmap reads under back-pressure. The eight flushed words of the new ``dirty`` step wait for their reads at 25% ``arready``. This did not show the fault in the write-back slot's read-request state, and the table below gives the reason that none can.
+
+Before the draw was run again, each addition was tried on its own mutant, with the draw's mutated design built against the new bench from the commands that the check records. The index-page and shadow-register checks fail on their mutants at bench seeds 1 to 4.
+
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Before
-     - After
+     - After the first additions
+     - After the second additions
    * - Default, all modules
+     - 28 of 30
      - 28 of 30
      - 28 of 30
    * - Default, control logic
      - 19 of 20
      - 19 of 20
+     - 19 of 20
    * - ``--seed 2``, all modules
      - 22 of 30
      - 24 of 30
+     - 25 of 30
    * - ``--seed 2``, control logic
      - 14 of 20
      - 14 of 20
+     - 16 of 20
 
-The second draw still misses the bar of 26 over all modules. Its survivors are listed below with the reason that we leave each of them.
+The second draw still misses the bar of 26 over all modules by one mutant. Every survivor left is listed below with the reason that no test at the ports shows it.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +226,8 @@ The second draw still misses the bar of 26 over all modules. Its survivors are l
      - The counter never reaches 8. It counts granted chains waiting for their buffer reads, and the chain being issued still holds one of the eight contexts, so at most seven wait.
    * - Service scheduler: queue 16k + 10 taken as at or after the pointer, and group 13 taken as after it
      - Only the order in which eligible queues are served changes. Interface states no order between queues.
-   * - Commit retirement: the mark of an index-table entry cleared in every cycle but an allocation
-     - The index write's own mark is lost, which shows only when no retirement of that queue's entries marks the same page. Neither the ring 4 bytes below a page nor the 1,024-entry ring started at index 600 showed it (the second was checked on this mutant alone, after the draw was run), so the retirement's own marks appear to cover the index's page too. We have not found a layout that separates them.
    * - Dirty logger: the read-request handshake term inverted in a write-back slot's state
-     - The slot leaves the read-request state a cycle or two before its address is taken, but the slot number and address are latched by then, so the read, its data and the write-back are unchanged. We found no sequence that shows it.
+     - The slot leaves the read-request state in the cycle after its read is armed instead of at the address handshake. In between, only the read arbiter's pick looks at that state, and the pick is taken only while no read is armed or waiting for ``arready``. The slot number and address are latched when the read is armed, and its data returns in issue order by the slot recorded at the handshake. The read, its data and the write-back are therefore the same under every ``arready`` pattern. The check's proof did not finish within its time limit.
    * - Avail: a queue left pending after it starts a fetch
      - The held count marks the fetch, so the queue is not offered while its fetch is in flight, and the fetch's beat sets the pending flag again.
    * - Merge: the priority mask updated only when no lane has a word
@@ -224,10 +238,6 @@ The second draw still misses the bar of 26 over all modules. Its survivors are l
      - The write path takes the logger's data only after its address, and in that cycle the write ends, so ``w_sent`` is never needed.
    * - Avail: held counts not cleared by the core reset
      - Enabling a queue clears its held count, and after a core reset no queue takes a head before it is programmed and enabled.
-   * - Commit: the shadow-state register access allowed in a cycle of the pipeline's own access
-     - A register access must meet the pipeline's access in exactly that cycle. The order run's reads during a burst did not hit it.
-   * - Write path: the address channel's registers not reset
-     - The core resets while a write address waits for ``awready`` did not show it. We have not found the sequence that does.
 
 Assumptions
 -----------

@@ -233,6 +233,19 @@ module vtx_tb;
 
   realtime core_release_ns = 0.0;
 
+  // QUIET AFTER A CORE RESET
+  // A core reset disables every queue and drops the held dirty marks, so the block has nothing to read, write or
+  // send until software enables a queue again. A request that outlived the reset would show here.
+  bit quiet_since_reset = 0;
+
+  always @(posedge clk_core)
+    if (quiet_since_reset && rst_core_n && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid || tx_axis_tvalid)) begin
+      bench::fail($sformatf("%s offered after a core reset, before any queue was enabled",
+                            m_axi_arvalid ? "a read address" : m_axi_awvalid ? "a write address" :
+                            m_axi_wvalid ? "write data" : "a stream word"));
+      quiet_since_reset = 0;
+    end
+
   always @(posedge rst_core_n)
     core_release_ns = $realtime;
 
@@ -263,6 +276,8 @@ module vtx_tb;
       address = request_address.pop_front();
       data = request_data.pop_front();
       started_ns = $realtime;
+      if (we && address == REG_Q_CONTROL && data[0])
+        quiet_since_reset = 0;
       answer_done = 0;
       answer_error = 0;
       answer_data = 0;
@@ -429,6 +444,7 @@ module vtx_tb;
   task automatic assert_core_reset();
     #(0.1);
     rst_core_n = 1'b0;
+    quiet_since_reset = 1;
     model::core_reset();
     doorbells.delete();
     errors_at_reset = error_responses;

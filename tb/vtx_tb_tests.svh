@@ -742,6 +742,68 @@
       check_queue_registers(48);
       check_queue_registers(87);
     end
+
+    shadow_registers_under_load();
+  endtask
+
+  // The shadow state of busy, idle and never-enabled queues is read and written through the registers while
+  // the commit unit assigns completions of twelve queues. Each busy queue starts at its own index, 4,096 apart,
+  // so that a read answered with another queue's state falls out of range. A read of a busy queue must lie
+  // between the completions posted before the request and the chains handed out when it is answered.
+  task automatic shadow_registers_under_load();
+    int busy_first = 88;
+    int busy_count = 12;
+    int spare = 100;
+    vtx_model::queue_model queue;
+    bit [15:0] first_index;
+    bit [15:0] spare_index;
+    bit [31:0] value;
+    int posted;
+    int count;
+    int q;
+
+    for (q = busy_first; q < busy_first + busy_count; q++) begin
+      first_index = 16'((q - busy_first) * 4096 + q);
+      model::learn_indices(q, first_index, first_index);
+      guest::place(q, 64, first_index);
+      program_queue(q);
+    end
+    guest::place(spare, 16, 0);
+    program_queue(spare, 0);
+    for (q = busy_first; q < busy_first + busy_count; q++) begin
+      short_frames(q, 24);
+      ring_published(q);
+    end
+
+    for (int turn = 0; turn < 600 && (turn < 30 || !(model::all_done() && bus_quiet())); turn++) begin
+      wait_cycles(bench::random_range(0, 6));
+      case (turn % 3)
+        0: begin
+          q = busy_first + (turn / 3) % busy_count;
+          queue = vtx_model::queues[q];
+          select_queue(q);
+          posted = queue.posted_prefix;
+          read_reg(REG_Q_SHADOW_INDEX, value);
+          count = 16'(value[15:0] - queue.start_index);
+          if (count < posted || count > queue.chains.size())
+            bench::fail($sformatf("queue %0d: Q_SHADOW_INDEX reads %0d with %0d completions posted of %0d, from %0d", q,
+                                  value[15:0], posted, queue.chains.size(), queue.start_index));
+        end
+        1: begin
+          select_queue(48);
+          expect_reg(REG_Q_SHADOW_INDEX, 16'(vtx_model::queues[48].start_index + vtx_model::queues[48].chains.size()),
+                     32'h0000_FFFF);
+        end
+        default: begin
+          select_queue(spare);
+          spare_index = 16'(bench::random_word());
+          if (turn % 2)
+            write_reg(REG_Q_SIZE, 32);
+          write_reg(REG_Q_USED_INDEX, spare_index);
+          expect_reg(REG_Q_SHADOW_INDEX, spare_index);
+        end
+      endcase
+    end
   endtask
 
   // DIRTY LOGGING
@@ -885,6 +947,26 @@
     ring_published(76);
     wait_done();
     flush_dirty_log();
+
+    // Eight used rings 4 bytes below a page boundary complete at once, so that the index writes of several
+    // queues wait for their responses together and each index page is marked by its index write alone.
+    // Bitmap reads see arready at 25%, so the flushed words queue for their reads.
+    for (int q = 77; q < 85; q++) begin
+      guest::place_at(q, 8, guest::region(q), guest::region(q) + 'h1000, guest::region(q) + 'h1FFC,
+                      guest::region(q) + 'h3000, guest::region(q) + 'h5000, REGION_BYTES - 'h5000, 0);
+      program_queue(q);
+    end
+    arready_percent = 25;
+    for (int round = 0; round < 3; round++) begin
+      for (int q = 77; q < 85; q++) begin
+        short_frames(q, 2);
+        ring_published(q);
+      end
+      wait_done();
+      flush_dirty_log();
+      model::check_bitmap();
+    end
+    arready_percent = 60;
 
     // more traffic while logging, then the exact bitmap
     for (int q = 60; q < 75; q++) begin
@@ -1143,6 +1225,41 @@
       awready_percent = 100;
       for (int q = 0; q < 6; q++)
         reprogram(q, 16, guest::region(q + 130 + 6 * channel));
+      enable_dirty_log();
+    end
+
+    // A core reset in each phase of a write: data offered while the address waits, data waiting after the
+    // address was taken, and the response outstanding after both. The host takes every request afterwards.
+    for (int phase = 0; phase < 3; phase++) begin
+      awready_percent = phase == 0 ? 0 : 100;
+      wready_percent = phase == 1 ? 0 : 100;
+      if (phase == 2) begin
+        write_delay_min = 300;
+        write_delay_max = 400;
+      end
+      traffic(0, 6, 2, 600);
+      waited = 0;
+      while (waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+        if (phase == 0 && m_axi_awvalid && !m_axi_awready && m_axi_wvalid)
+          break;
+        if (phase == 1 && m_axi_wvalid && !m_axi_wready && writes_outstanding > 0)
+          break;
+        if (phase == 2 && writes_outstanding > 0 && !m_axi_awvalid && !m_axi_wvalid)
+          break;
+      end
+      if (waited >= 4000)
+        bench::fail($sformatf("write phase %0d never reached before the reset", phase));
+      #(bench::random_range(0, 700) / 1000.0);
+      reset_core();
+      awready_percent = 100;
+      wready_percent = 100;
+      write_delay_min = 1;
+      write_delay_max = 40;
+      wait_cycles(60);
+      for (int q = 0; q < 6; q++)
+        reprogram(q, 16, guest::region(q + 150 + 6 * phase));
       enable_dirty_log();
     end
 
