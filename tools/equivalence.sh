@@ -4,11 +4,11 @@ cd "$(dirname "$0")/.."
 project=$PWD
 
 if [ $# -ne 3 ]; then
-  echo "usage: tools/equivalence.sh NETLIST STAGES_FOLDER WORK_FOLDER"
+  echo "usage: tools/equivalence.sh NETLIST HINTS_FOLDER WORK_FOLDER"
   exit 2
 fi
 netlist=$1
-stages=$2
+hints=$2
 work=$3
 threads=${EQUIVALENCE_THREADS:-4}
 
@@ -18,9 +18,9 @@ fail() {
 }
 
 [ -f "$netlist" ] || fail "missing netlist $netlist"
-[ -d "$stages" ] || fail "missing synthesis stages $stages"
+[ -f "$hints/hints.lec" ] || fail "missing synthesis hints $hints"
 netlist=$(readlink -f "$netlist")
-stages=$(readlink -f "$stages")
+hints=$(readlink -f "$hints")
 
 # WORK FOLDER
 # eqcheck refuses a path through a symbolic link and inputs in its own
@@ -74,6 +74,15 @@ done
 gatesyn ref --top "$top" "${options[@]}" --remove-port scan_out --findings "$inputs/reference.findings" \
   -o "$inputs/reference.v" "${sources[@]}" > "$work/reference.log" 2>&1 || fail "no reference written, see $work/reference.log"
 
+# UNKNOWNS
+# The job lets an x of the reference take any value. The reference may hold
+# only the x that reads past the end of an array give (commit retirement's
+# six-entry slot arrays), never an undriven net, a z or a full or parallel case.
+unknown=$(grep -E '^(z|undriven|full_case|parallel_case) ' "$inputs/reference.findings" | cut -d' ' -f1 | sort -u | tr '\n' ' ')
+[ -z "$unknown" ] || fail "the reference holds unknowns of kinds '$unknown', see $inputs/reference.findings"
+stray=$(grep '^warning .*can pass the end' "$inputs/reference.findings" | grep -v 'rtl/vtx_commit_retire.sv')
+[ -z "$stray" ] || fail "reads past an end outside commit retirement: $stray"
+
 # NETLIST
 python3 - "$netlist" "$inputs/netlist.v" <<'PYTHON' || fail "can't take scan_out off $netlist"
 import re, sys
@@ -87,9 +96,9 @@ open(sys.argv[2], "w").write(header + ");" + body)
 PYTHON
 
 # HINTS
-# The synthesis stages only guide the search. Hard links spare a copy of
+# The synthesis hints only guide the search. Hard links spare a copy of
 # about 250 MB where both folders share a disk.
-cp -al "$stages" "$inputs/stages" 2>/dev/null || cp -r "$stages" "$inputs/stages" || fail "can't copy $stages"
+cp -al "$hints" "$inputs/hints" 2>/dev/null || cp -r "$hints" "$inputs/hints" || fail "can't copy $hints"
 
 # JOB
 # Both resets are held for five ticks, the minimum low time of 20 ns in
@@ -97,9 +106,12 @@ cp -al "$stages" "$inputs/stages" 2>/dev/null || cp -r "$stages" "$inputs/stages
 # between the registers, and fewer ticks leave registers behind the
 # synchronizers unset.
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@REFERENCE@|inputs/reference.v|g" -e "s|@NETLIST@|inputs/netlist.v|g" -e "s|@STAGES@|inputs/stages|g" \
+sed -e "s|@REFERENCE@|inputs/reference.v|g" -e "s|@NETLIST@|inputs/netlist.v|g" -e "s|@HINTS@|inputs/hints|g" \
   -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@REPORT@|report.json|" -e "s|@THREADS@|$threads|" \
   "$project/tools/eqcheck_final.yml" > "$work/job.yml"
+
+# The hints name the keys that the job needs (clock gates read as enables).
+sed -n 's/^# the job needs \([a-z_]*\): *\(.*\)$/\1: \2/p' "$inputs/hints/hints.lec" >> "$work/job.yml"
 
 # PROOF
 # Only exit 0 is a complete proof. Exit 2 (no answer) can hide a real

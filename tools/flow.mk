@@ -3,7 +3,7 @@
 # and 1_2_yosys.sdc into the folder that it is given.
 SYNTHESIS = gatesyn tools/synth.tcl
 SYNTHESIS_INPUTS = design.json $(shell find rtl -type f 2>/dev/null | sort) \
-	tools/synth.tcl tools/eqcheck.yml constraints/vtx_func.sdc
+	tools/synth.tcl constraints/vtx_func.sdc
 
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's commands and Tcl and runs the stock flow, but

@@ -123,6 +123,11 @@ read_sdc -read_dir /opt/signoff constraints/vtx_func.sdc
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
 
+# The hints hold the stages too, and name the keys that the equivalence job
+# needs for the clock gates.
+write_hints $out_dir/hints
+file delete -force $out_dir/stages
+
 write_netlist $out_dir/1_2_yosys.v
 file copy -force constraints/vtx_func.sdc $out_dir/1_2_yosys.sdc
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
@@ -166,19 +171,6 @@ foreach name $asynchronous {
 }
 close $channel
 puts [format "SLVT %.1f%% of %d cells, worst slack %s ps" [expr {100.0 * [dict get $counts SL] / max($cells, 1)}] $cells [worst_slack -max]]
-
-# EQUIVALENCE JOB
-# The job runs from the parent of OUT_DIR, since the checker wants its inputs
-# one folder below and refuses paths through a link.
-set folder [file tail [file normalize $out_dir]]
-set channel [open tools/eqcheck.yml]
-set job [read $channel]
-close $channel
-set job [string map [list @REFERENCE@ $folder/reference.v @NETLIST@ $folder/1_2_yosys.v @STAGES@ $folder/stages \
-                          @LIBERTY@ [join [lmap file $libraries { string cat "'$file'" }] ", "]] $job]
-set channel [open $out_dir/eqcheck.yml w]
-puts -nonewline $channel $job
-close $channel
 
 # CHECKS
 # Only the reset synchronizers may hold flops with an asynchronous reset, since
