@@ -283,21 +283,20 @@ signoff: final signoff-views
 # EQUIVALENCE
 # The final netlist, with its scan flops, buffers and clock tree, is proved
 # equal to the RTL with scan_en and scan_mode held at 0, and only a complete
-# proof passes. The stages that synthesis leaves guide the search, so a copy
-# named by NETLIST_RESULTS needs its synthesis stages as well (STAGES).
-STAGES ?= $(NETLIST_RESULTS)/stages
-
+# proof passes. The hints that synthesis leaves guide the search, so a copy
+# named by NETLIST_RESULTS needs its hints folder as well.
 .PHONY: equiv
 
 equiv: $(NETLIST_NEEDS)
 	@$(call timed,equiv,EQUIVALENCE_THREADS=$(NUM_CORES) $(EQUIVALENCE) \
-		$(NETLIST_RESULTS)/6_final.v $(STAGES) $(BUILD)/equiv)
+		$(NETLIST_RESULTS)/6_final.v $(NETLIST_RESULTS)/hints $(BUILD)/equiv)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, whatever the one before it gave, and the last line counts
 # them. The flow goes through detailed routing and the ECO to the final
-# layout, whose slack is read in both modes at both corners.
-TEST_STEPS = signoff-ci slack early check-floorplan scan-shift xprop check-gds check-straps
+# layout, whose slack is read in both modes at both corners and whose netlist
+# is proved equal to the RTL.
+TEST_STEPS = signoff-ci slack equiv early check-floorplan scan-shift xprop check-gds check-straps
 # Listed misses run and print, but do not stop the count.
 KNOWN_MISSES =
 

@@ -8,9 +8,9 @@ fault_workspace
 # leaves marked bad and every bad one good.
 results=build/vtx/results/asap7/vtx/base
 netlist=${FAULT_NETLIST:-$results/6_final.v}
-stages=${FAULT_STAGES:-$results/stages}
+hints=${FAULT_HINTS:-$results/hints}
 need_file "$netlist"
-[ -d "$stages" ] || fault_fail "missing synthesis stages $stages"
+need_file "$hints/hints.lec"
 python3 - "$netlist" "$work/damaged.v" <<'PYTHON' || fault_fail "can't write the damaged copy"
 import re, sys
 netlist, damaged = sys.argv[1:]
@@ -23,8 +23,8 @@ open(damaged, "w").write(text[:found.start()] + cell + text[found.end():])
 print(f"{found.group(3)} ({found.group(1)}) made an inverter")
 PYTHON
 
-tools/equivalence.sh "$netlist" "$stages" "$work/clean" > "$work/clean.log" 2>&1
+tools/equivalence.sh "$netlist" "$hints" "$work/clean" > "$work/clean.log" 2>&1
 expect "$work/clean.log" $? PASS equivalence:
-tools/equivalence.sh "$work/damaged.v" "$stages" "$work/damaged" > "$work/damaged.log" 2>&1
+tools/equivalence.sh "$work/damaged.v" "$hints" "$work/damaged" > "$work/damaged.log" 2>&1
 expect "$work/damaged.log" $? FAIL "equivalence: .* differs from the RTL"
 echo "PASS fault $fault: inverted tx_axis_tuser found unequal to the RTL"
