@@ -78,7 +78,7 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - Notch edge
    * - G
      - commit "Widen the M7 straps to 0.544 um...", with the read error count and the second flush
-     - GDS, whole sign-off
+     - GDS, whole sign-off (SIGNOFF PASS), equivalence proved
      - +5.7, sign-off +16.7 (placed +12.8)
      - 0
      - +11.0, sign-off +10.6

@@ -1,5 +1,5 @@
 name,figure,value
-vtx,bench_cycles,258461
+vtx,bench_cycles,260460
 vtx,bench_db_to_ar_cycles,6
 vtx,bench_merge_bytes_per_cycle,47.444
 vtx,bench_merge_ideal_bytes_per_cycle,47.262
@@ -9,10 +9,14 @@ vtx,bench_sustain_start_ns,142606
 vtx,cell_area_um2,24232.2
 vtx,core_area_um2,72669.6
 vtx,die_area_um2,75163.4
+vtx,excepted_endpoints,342
+vtx,exceptions,13
 vtx,hold_slack_ns,0.010608
+vtx,max_delays_ns,0.714
 vtx,merge_efficiency,1.00385
 vtx,period_ns,0.714
 vtx,power_mw,133.537
 vtx,setup_slack_ns,0.016664
 vtx,synth_cells,121403
+vtx,timed_endpoints,151362
 vtx,wire_length_um,1.43093e+06

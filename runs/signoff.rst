@@ -23,7 +23,17 @@ On run A the same audit finished in 65 minutes and all four checks passed (First
    PASS  clocks       16 of 16 items passed, 4439 s
    PASS  sdc          21 of 21 items passed, 4440 s
 
-Every check of the sign-off command has therefore passed on run G, in two runs. No single whole run has yet given SIGNOFF PASS, since a whole run with the new patience takes about two hours and was not repeated.
+A second whole run on the same copy of run G, with ``patience = 3`` and six jobs, gave the verdict in 89 minutes (runs/signoff/run_g_whole.log). It took the bench of commit "Check every queue's index writes and the ports' quiet after the last flush" and wrote its figures to runs/signoff.csv (``--record``):
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 5309 s
+   PASS  constrained  19 of 19 items passed, 5310 s
+   PASS  clocks       16 of 16 items passed, 5310 s
+   PASS  sdc          21 of 21 items passed, 5313 s
+   SIGNOFF PASS vtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its slack, IR drop, power, coverage and mutant figures equal those of the first whole run below.
 
 Figures
 -------
@@ -69,9 +79,13 @@ Slack at SS is 16.7 ps by sign-off against 5.7 ps by the project's slack script 
 
 The ``power`` check counts each macro at the power that the specification gives it (1.5 mW, 3 mW for the avail macro). The kit's stand-in macros carry energy tables of their own, 7.5 mW for each register file at 714 ps, which sign-off would add on top, so it reads their Liberty without those tables. The cells draw 84 mW against the 30 mW that the plan assumed, and VSS is within 0.21 points of its limit.
 
+Equivalence
+-----------
+
+The project's own proof of the final netlist against the RTL (``make equiv``) ran out of its hour undecided on run A and on run G. Two settings were missing. Synthesis gates the clocks of wide registers, and the job has to read those gates as enables, which the synthesis hints name. The reference also holds unknown values where commit retirement reads its six-entry slot arrays past the end, and the proof has to let them take any value. With both, run G's final netlist was proved equal to the RTL in 42 s, with ``scan_en`` and ``scan_mode`` at 0, and a copy with the port buffer of ``tx_axis_tuser`` made an inverter was found unequal. The script fails if the reference holds unknowns from any other source. CI now runs the proof after the slack step. Sign-off's own ``equiv`` and ``rtl`` checks pass as before, with 467 of 110,716 compare points of the commit unit's address arrays resting on random runs (``[[retimed]]``).
+
 Open
 ----
 
-- The proof of the final netlist against the RTL by the equivalence checker ran out of its hour undecided, on run A with two threads and on run G with eight. A synthesis of the same RTL that leaves out the rewrites hardest to prove did no better on its own netlist: after an hour with four threads all 146,610 points were open and none had been compared. Proving unit by unit would need a synthesis that keeps the units apart, which was not tried. Sign-off's own ``equiv`` and ``rtl`` checks pass, with 467 of 110,716 compare points of the commit unit's address arrays resting on random runs (``[[retimed]]``).
-- A second draw of mutants (``--seed 2``) caught 22 of 30, under the bar (Testbench). The lane is kept out of the draw, because the check cannot simulate its checksum store.
+- A second draw of mutants (``--seed 2``) catches 25 of 30 after the bench's later additions, under the bar of 26 (Testbench). The lane is kept out of the draw, because the check cannot simulate its checksum store, which sign-off 1.6d still reads as zero.
 - Placed cells are 151,105 against the planned 78,000, under the ceiling of 156,000.
