@@ -27,4 +27,4 @@ Figures are from run G, the layout of commit "Widen the M7 straps to 0.544 um an
 
 Closed: every unit at three lanes, all twelve bench runs, setup and hold on the routed layout in both modes at both corners, IR drop, DRC and LVS, the whole sign-off, the proof of the final netlist against the RTL, and the project's floorplan, scan shift, four-state, GDS layer and strap checks. Open, with their figures in signoff/pending: the lane is kept out of the mutant draw because sign-off cannot simulate its checksum store (a tool limit, seen again with sign-off 1.6d), and a second mutant draw catches 25 of 30, one under its bar. Placed cells are about twice the plan.
 
-Test command: `make test` (CI). From a clean clone at commit "Run coverage and mutants in CI from RTL freeze on" it passed all eight steps in about 22 minutes. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the layout and runs the whole sign-off and the project's own checks. Documents are in doc/ (doc/integration.rst for chip integration, with `make handoff`), run records in runs/.
+Test command: `make test` (CI). From a clean clone at commit "Prove equivalence of the final netlist in CI and drop its pending row" it passed all nine steps in 24 minutes, the equivalence proof among them. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the layout and runs the whole sign-off and the project's own checks. Documents are in doc/ (doc/integration.rst for chip integration, with `make handoff`), run records in runs/.
