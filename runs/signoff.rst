@@ -35,6 +35,8 @@ A second whole run on the same copy of run G, with ``patience = 3`` and six jobs
 
 Its slack, IR drop, power, coverage and mutant figures equal those of the first whole run below.
 
+The CI run from a clean clone at commit "Prove equivalence of the final netlist in CI and drop its pending row" rebuilt the synthesized netlist, the final netlist and the final DEF of run G byte for byte, so the signed-off layout is the one that ``make`` builds at that commit. Its GDS has the same size and differs in 2,418 bytes, which were not traced (the stream writer's time stamps are the likely cause).
+
 Figures
 -------
 
