@@ -43,6 +43,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/notch.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/swap.tcl
 export STARTING_UTILIZATION = 62
+export DIE_WIDTH = 387.72
 export CORE_MARGIN = 2.16
 export NOTCH_MARGIN = 1.08
 export MACRO_CHANNEL = 8.0

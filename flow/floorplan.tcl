@@ -73,7 +73,15 @@ set width_for_macros [expr {max($width_upper, $width_lower, 2 * $height_lanes, 2
 # W is a multiple of 1.08 um, so H, 0.5 H and 0.6 W fall on the 0.27 um rows
 # and the 0.054 um sites, and the margins keep the core on both grids.
 set step 1.08
-set width [expr {$step * ceil(max($width_for_area, $width_for_macros) / $step)}]
+set derived_width [expr {$step * ceil(max($width_for_area, $width_for_macros) / $step)}]
+
+# FIXED OUTLINE
+# The outline is frozen at DIE_WIDTH. A netlist whose cells or macros would
+# give another width stops here, since the outline is no longer free to move.
+set width $::env(DIE_WIDTH)
+if {abs($derived_width - $width) > 0.001} {
+    utl::error FLW 703 [format "the cells and macros give a width of %.2f um, not the fixed %.2f um" $derived_width $width]
+}
 set height [expr {$width / 2.0}]
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (0.4 * $width - $margin) * (0.5 * $height - $margin)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]

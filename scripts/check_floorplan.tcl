@@ -60,6 +60,13 @@ set ratio [expr {double($die_w) / $die_h}]
 verdict outline_ratio [expr {abs($ratio - 2.0) < 0.02}] \
   [format "%.2f x %.2f um, ratio %.3f" [expr {double($die_w) / $dbu}] [expr {double($die_h) / $dbu}] $ratio]
 
+# The outline is fixed at 387.72 x 193.86 um, and the die may take at most
+# 75,164 um2 (the specification's outline goal).
+set die_area [expr {double($die_w) * $die_h / $dbu / $dbu}]
+verdict outline_fixed [expr {$die_w == round(387.72 * $dbu) && $die_h == round(193.86 * $dbu) && $die_area <= 75164.0}] \
+  [format "die %.2f x %.2f um, %.0f um2, fixed at 387.72 x 193.86 um and at most 75164 um2" \
+     [expr {double($die_w) / $dbu}] [expr {double($die_h) / $dbu}] $die_area]
+
 set notch_x [expr {$die_x0 + round(0.6 * $die_w)}]
 set notch_y [expr {$die_y0 + round(0.5 * $die_h)}]
 
