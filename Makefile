@@ -268,13 +268,14 @@ ir-estimate: $(LAYOUT_NEEDS)
 	@$(call timed,ir-estimate,$(LAYOUT_CHECK) scripts/ir_estimate.tcl)
 
 # WHOLE SIGN-OFF
-# Every check of the sign-off command on the final layout, then the project's
-# own scripts. It runs outside CI, and takes about two hours.
+# Every check of the sign-off command on the final layout, with its figures
+# recorded in runs/signoff.csv, then the project's own scripts. It runs
+# outside CI, and takes about two and a half hours from an empty build folder.
 OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
 
 signoff: final signoff-views
 	@status=0; \
-	signoff run signoff/vtx.toml -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) || status=1; \
+	signoff run signoff/vtx.toml -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) --record || status=1; \
 	for step in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
