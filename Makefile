@@ -29,7 +29,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_SETTIN
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
 	flow/scan/stitch.tcl flow/write_def.tcl flow/picture.tcl flow/report_slack.tcl
 
-.PHONY: all platform synth floorplan place cts route eco final slack signoff-views signoff handoff early check-floorplan signoff-ci test
+.PHONY: all platform synth floorplan place cts route eco final slack signoff-views signoff handoff handoff-views handoff-check early check-floorplan signoff-ci test
 
 all: place
 
@@ -143,32 +143,80 @@ final: eco
 		$(FLOW) do-finish do-gds)
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, from the
-# functional constraints without their set_driving_cell lines, because the
-# model would count the driving cell into every arc. ASAP7 ships one set of
-# extraction rules, so both corners get the same SPEF. The constraints go as
-# the mode files themselves.
+# The views are written from the final layout, or from a copy of a results
+# folder named by HANDOFF_RESULTS, which is then taken as it is. That folder
+# must hold the 6_final files and scan_chains.txt.
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_NEEDS = $(if $(filter $(RESULTS),$(HANDOFF_RESULTS)),final,platform)
 HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff-work
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
-HANDOFF_INPUTS = $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-	$(FLOW_SETTINGS) constraints/vtx_func.sdc constraints/vtx_shift.sdc flow/handoff_model.tcl flow/handoff_abstract.tcl
+HANDOFF_THREADS = 4
+HANDOFF_FLOW = $(FLOW) RESULTS_DIR=$(abspath $(HANDOFF_RESULTS)) NUM_CORES=$(HANDOFF_THREADS) VTX_SCAN_FREE=0
+TECHNOLOGY_LEF = lef/asap7_tech_1x_201209.lef
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/,6_final.gds 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.txt) \
+	$(FLOW_SETTINGS) constraints/vtx_func.sdc constraints/vtx_shift.sdc flow/platform/make_platform.tcl \
+	$(PLATFORM_DIR)/$(TECHNOLOGY_LEF) $(wildcard flow/handoff_*.tcl) scripts/handoff_technology.py scripts/handoff_compare_sdc.py
 
-handoff: final
+# Each mode and corner gets a stand-alone SDC with the mean clock arrival
+# folded into plain port delays. Every port is then timed with it and with the
+# mode file, and the two must agree. Arguments: mode, corner.
+define handoff_sdc
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$(1)_$(2) CORNERS=$(2) \
+		HANDOFF_SDC=$(CURDIR)/constraints/vtx_$(1).sdc HANDOFF_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_mode.txt \
+		HANDOFF_SETUP=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_setup.txt \
+		HANDOFF_RESOLVED=$(abspath $(HANDOFF))/vtx_$(1)_$(2).sdc > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 && \
+	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$(1)_$(2)_check CORNERS=$(2) \
+		HANDOFF_SDC=$(abspath $(HANDOFF))/vtx_$(1)_$(2).sdc \
+		HANDOFF_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_standalone.txt > $(HANDOFF_WORK)/sdc_$(1)_$(2)_check.log 2>&1 && \
+	grep '^handoff: clk' $(HANDOFF_WORK)/sdc_$(1)_$(2).log && \
+	$(PYTHON_EXE) scripts/handoff_compare_sdc.py $(HANDOFF_WORK)/$(1)_$(2)_mode.txt \
+		$(HANDOFF_WORK)/$(1)_$(2)_standalone.txt $(1):$(2)
+endef
+
+# Each corner's timing model is written in a session of its own, from the
+# functional stand-alone SDC without its set_driving_cell lines, because the
+# model would count the driving cell into every arc. ASAP7 ships one set of
+# extraction rules, so one SPEF serves both corners.
+handoff-views: $(HANDOFF_NEEDS)
 	$(call stage,handoff,$(HANDOFF_INPUTS),$(HANDOFF)/vtx.lef,\
-		rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
-		grep -v set_driving_cell constraints/vtx_func.sdc > $(HANDOFF)/model.sdc && \
+		rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/technology $(HANDOFF_WORK) && \
+		cp flow/platform/make_platform.tcl $(PLATFORM_DIR)/$(TECHNOLOGY_LEF) $(HANDOFF)/technology && \
+		$(PYTHON_EXE) scripts/handoff_technology.py $(FLOW_HOME)/platforms/asap7/$(TECHNOLOGY_LEF) \
+			$(HANDOFF)/technology/$(notdir $(TECHNOLOGY_LEF)) > $(HANDOFF)/technology/removed.txt && \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner)) && )) \
 		$(foreach corner,$(HANDOFF_CORNERS),\
-			$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=7_model_$(corner) \
-				CORNERS=$(corner) VTX_SCAN_FREE=0 MODEL_SDC=$(abspath $(HANDOFF))/model.sdc \
-				MODEL_LIB=$(abspath $(HANDOFF))/vtx_$(corner).lib > /dev/null && \
-			cp $(RESULTS)/6_final.spef $(HANDOFF)/vtx_$(corner).spef && ) \
-		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=7_abstract \
-			CORNERS=slow VTX_SCAN_FREE=0 HANDOFF_DIR=$(abspath $(HANDOFF)) > /dev/null && \
-		rm $(HANDOFF)/model.sdc && \
-		cp $(RESULTS)/6_final.gds $(HANDOFF)/vtx.gds && \
-		cp $(RESULTS)/6_final.v $(HANDOFF)/vtx.v && \
-		cp constraints/vtx_func.sdc constraints/vtx_shift.sdc $(HANDOFF) && \
+			grep -v set_driving_cell $(HANDOFF)/vtx_func_$(corner).sdc > $(HANDOFF_WORK)/model_$(corner).sdc && \
+			$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=7_model_$(corner) \
+				CORNERS=$(corner) MODEL_SDC=$(abspath $(HANDOFF_WORK))/model_$(corner).sdc \
+				MODEL_LIB=$(abspath $(HANDOFF))/vtx_$(corner).lib > $(HANDOFF_WORK)/model_$(corner).log 2>&1 && ) \
+		$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=7_abstract \
+			HANDOFF_DIR=$(abspath $(HANDOFF)) > $(HANDOFF_WORK)/abstract.log 2>&1 && \
+		grep '^handoff:' $(HANDOFF_WORK)/abstract.log && \
+		cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/vtx.gds && \
+		cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/vtx.v && \
+		cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/vtx.spef && \
+		cp $(HANDOFF_RESULTS)/scan_chains.txt $(HANDOFF)/scan_chains.txt && \
 		ls -l $(HANDOFF))
+
+# READ-BACK
+# The files are read back as integration reads them: the abstract against the
+# layout's pins, ports and outline, the GDS in KLayout, and the abstract with
+# each corner's model in a one-instance top, timed with the stand-alone SDC.
+handoff-check:
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+		HANDOFF_SETUP=$(HANDOFF_WORK)/func_$${corner}_setup.txt \
+			openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(HANDOFF_WORK)/readback_$$corner.log 2>&1 || failed=1; \
+		grep '^PASS\|^FAIL' $(HANDOFF_WORK)/readback_$$corner.log; \
+	done; \
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF) $(HANDOFF_RESULTS)/6_final.def $(PLATFORM_DIR) $(HANDOFF_WORK) || failed=1; \
+	[ $$failed -eq 0 ]
+
+handoff: handoff-views
+	@$(MAKE) --no-print-directory handoff-check
 
 # SLACK
 # Setup and hold of the final layout in each mode and corner, one session each,

@@ -1,42 +1,188 @@
 Integration
 ===========
 
-``vtx`` is handed to chip integration as a hard block. ``make handoff`` writes its views into ``build/vtx/handoff`` from the final layout.
+``vtx`` is handed to chip integration as a hard block. ``make handoff`` writes its views into ``build/vtx/handoff`` from the final layout and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+   * - Technology
+     - ``technology/make_platform.tcl``, the script that derives the seven-layer stack from the installed kit, ``technology/asap7_tech_1x_201209.lef``, the technology LEF that it writes, and ``technology/removed.txt``, which lists what was removed
    * - Layout
-     - ``vtx.gds``, merged from the seven-layer views, no shape above M7
+     - ``vtx.gds``, merged from the seven-layer views, no shape on M8, M9, V7 or V8
    * - Abstract
-     - ``vtx.lef``, 387.72 x 193.86 um, blockages over the L-shaped core only
+     - ``vtx.lef``, 387.72 x 193.86 um, the notch open, obstructions over the L only
    * - Timing models
-     - ``vtx_slow.lib`` and ``vtx_fast.lib``, each written in a session of its own corner
+     - ``vtx_slow.lib`` and ``vtx_fast.lib``, functional mode, each written in a session of its own corner
    * - Netlist and parasitics
-     - ``vtx.v``, ``vtx_slow.spef`` and ``vtx_fast.spef`` (one set of extraction rules serves both corners)
+     - ``vtx.v`` and ``vtx.spef`` (one set of extraction rules serves both corners)
    * - Constraints
-     - ``vtx_func.sdc`` and ``vtx_shift.sdc``, the block's own modes
+     - ``vtx_func_slow.sdc``, ``vtx_func_fast.sdc``, ``vtx_shift_slow.sdc`` and ``vtx_shift_fast.sdc``, stand-alone
+   * - Scan
+     - ``scan_chains.txt``, the order of every chain
 
-The timing models are written from the functional constraints without their ``set_driving_cell`` lines, since the model would otherwise count the port driver into every arc. Macro paths in them rest on the macros' typical views and are estimates.
+The seven-layer script only removes. It drops the layers V7, M8, V8, M9, V9 and Pad, the vias VIA78, VIA89 and VIA9Pad and the via rules M8_M7, M9_M8 and Pad_M9 from the technology LEF, and the same layers from the track, RC, extraction and KLayout files. V9 and Pad go with M9 because they would otherwise sit directly on M7. The read-back confirms that every other line of the LEF is the kit's own.
 
 Outline and pins
 ----------------
 
-The top-right notch, 40% of the width and 50% of the height, belongs to the host-DMA block. It holds no row, cell, strap or wire of ``vtx``, and the abstract leaves it open on every layer. The AXI4 read channels sit on the notch's vertical edge and the write channels on its horizontal edge. Those pins stand 0.144 um back from the notch edges, because the block's own routing obstruction starts at the edge and counts as wide metal, so a wire at the top reaches each pin across that strip. The stream leaves on the west edge. Clocks, resets, the doorbell, register and scan ports are on the south edge, west of the notch line, with ``clk_core`` first, at the free point nearest the centroid of the L (about 0.43 of the width).
+The die is 387.72 x 193.86 um with its origin at the lower left. The notch takes the top-right corner from (232.632, 96.93) to (387.72, 193.86) um, which is 40% of the width and 50% of the height, and belongs to the host-DMA block. It holds no row, cell, strap or wire of ``vtx``. The abstract leaves it open on every layer, and the GDS has no shape inside it apart from the outline and placement-blockage markers.
+
+The abstract carries every pin with the layer and shape of the layout. It blocks M1 to M7 and V0 to V6 over the L. On each pin layer a slot is cut from every pin to the edge, widened by the layer's spacing, and M7 is also left open where the supply straps are. Pins alternate between two layers along each edge and run in the order below, each bus in bit order. The notch pins stand 0.144 um back from the notch edges because the block's own routing obstruction starts at the edge and counts as wide metal. The slot in the abstract reaches each of these pins across that strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Order, from the first position
+   * - West, y = 36.912 to 156.864 um
+     - M4, M6
+     - 583
+     - ``tx_axis_tvalid``, ``tx_axis_tready``, ``tx_axis_tid``, ``tx_axis_tuser``, ``tx_axis_tlast``, ``tx_axis_tkeep``, ``tx_axis_tdata``, from south to north
+   * - South, x = 78.816 to 230.976 um
+     - M5, M7
+     - 144
+     - ``clk_core``, ``rst_core_n``, ``db_valid``, ``db_ready``, ``db_data``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``, ``clk_reg``, ``rst_reg_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, from west to east
+   * - Notch vertical edge, x = 232.632 um, y = 98.064 to 191.616 um
+     - M4, M6
+     - 607
+     - R channel (``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rdata``), then AR (``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid``, ``m_axi_arlen``, ``m_axi_araddr``), from the notch corner up
+   * - Notch horizontal edge, y = 96.93 um, x = 233.784 to 385.452 um
+     - M3, M5
+     - 673
+     - AW (``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awid``, ``m_axi_awlen``, ``m_axi_awaddr``), W (``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wlast``, ``m_axi_wstrb``, ``m_axi_wdata``), then B (``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_bid``, ``m_axi_bresp``), from the notch corner east
+
+``clk_core`` stands first on the south edge, at the free point nearest the centroid of the L (about 0.43 of the width). The supply pins ``VDD`` and ``VSS`` are the M7 straps, 71 each.
 
 Clocks, resets and budgets
 --------------------------
 
-``clk_core`` (714 ps) and ``clk_reg`` (4 ns) are asynchronous. Every port budget counts from the mean clock arrival at the block's registers (Plan, Pipeline budgets), so the top must deliver its port timing against that arrival, not against the clock pin. ``rst_core_n`` is a device reset: the host-DMA block's AXI port and the switch pipeline's stream input must be reset with it (Plan, Resets). Both resets must stay low for the minimum length given there, with both clocks running.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Drives
+   * - ``clk_core``
+     - 714 ps
+     - 10 ns
+     - every unit, scan chains 0 to 14
+   * - ``clk_reg``
+     - 4 ns
+     - 10 ns
+     - the register unit, its synchronizers, scan chain 15
+
+The two clocks are asynchronous. Every crossing is bounded to one core period (714 ps) without clock latency, and has no hold relation.
+
+``rst_core_n`` and ``rst_reg_n`` are active low, assert asynchronously and are released through synchronizers in each domain. Each must stay low for at least 20 ns, with both clocks running (Plan, Resets). ``rst_core_n`` is a device reset, so the host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. The path from each reset port to its synchronizers is bounded to 714 ps, and the top must keep that bound from its own reset source.
+
+Every port budget counts from the mean clock arrival at the block's registers (Plan, Pipeline budgets). The budgets are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay, max
+   * - AXI4, both notch edges
+     - ``clk_core``
+     - 285 ps
+   * - AXI4-Stream
+     - ``clk_core``
+     - 357 ps
+   * - Doorbell
+     - ``clk_core``
+     - 320 ps
+   * - Register port
+     - ``clk_reg``
+     - 1.8 ns
+   * - Scan, functional mode
+     - ``clk_core`` (chains 0 to 14), ``clk_reg`` (chain 15)
+     - 179 ps and 1 ns
+   * - Every port, shift mode
+     - its clock
+     - 2.5 ns
+
+Every minimum delay is 0.
+
+Constraints
+-----------
+
+The project's mode files (``constraints/vtx_func.sdc`` and ``vtx_shift.sdc``) measure the mean arrival on the layout when they are read, through a helper of the sign-off installation that integration does not have. The hand-off therefore carries a stand-alone SDC for each mode and corner, in which the helper is gone and each port delay is a plain number counted from the clock edge at the clock port. The mean arrival is folded into that number. An input's maximum delay gets the late arrival and its minimum the early one, and an output's maximum gets the early arrival and its minimum the late one, because the outside register captures what the block launches. Everything else is the mode file line for line, with clocks propagated and the scan switch of the flow fixed to functional.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early, late
+     - ``clk_reg`` early, late
+   * - SS (``*_slow.sdc``)
+     - 285.857, 333.717 ps
+     - 82.862, 98.398 ps
+   * - FF (``*_fast.sdc``)
+     - 172.096, 199.593 ps
+     - 46.888, 54.730 ps
+
+For example, the AXI4 read inputs carry ``-max 618.717`` (285 + 333.717) and ``-min 285.857`` in ``vtx_func_slow.sdc``, and the AXI4 outputs ``-max -48.717`` and ``-min -285.857``. Use the file of the corner that is timed. A figure from one corner applied at the other is wrong by up to 134 ps.
+
+Each stand-alone file is checked against its mode file on the final layout. Timed without common path pessimism removal, every port gives the same setup and hold slack with both files. With it, the mode file earns a credit that a plain number cannot carry, because its reference register shares clock tree with the register behind each output. The stand-alone file is therefore lower at some outputs and never higher. The gap is at most 35.8 ps at SS and 15.6 ps at FF (run G).
+
+Timing models
+-------------
+
+The models are written from the functional stand-alone file of their corner without its ``set_driving_cell`` lines, since the model would otherwise count the port driver into every arc. They carry the tree's latency inside their arcs, setup and hold at every input, and clock to output at every output. Macro paths in them rest on the macros' typical views and are estimates.
+
+The models leave out the following:
+
+- shift mode, whose ports are timed with ``vtx_shift_*.sdc`` on the netlist and SPEF;
+- the 714 ps bound on ``rst_core_n`` and ``rst_reg_n``, which has no clock. Their pins show as unconstrained endpoints, and the top must keep the bound itself;
+- 37 outputs that the layout drives from constants (the upper address bits among them), which have no arc;
+- the crossing bounds inside the block, which stay with the block.
+
+Read into a one-instance top with the stand-alone SDC, the models give port slacks within 10.1 ps below and 0.4 ps above the layout's at SS setup, and within 0.6 ps below and 8.5 ps above at FF hold (run G, reset pins aside, where the model reads 171.6 and 70.8 ps above).
 
 Power
 -----
 
-The block takes VDD and VSS on M7 straps, 0.544 um wide in pairs every 5.4 um, with M6 below them. The drop of 1.86% on VDD and 2.29% on VSS (run G) assumes the chip's bumps on a 50 um grid a rail, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um from the block's origin and VSS half a pitch away in both directions, each on a 20 um pad, pads that overhang the block included. A block placed at another offset to the bump grid must have its drop checked again. The macros are counted at the power that the specification gives them.
+The block takes VDD and VSS on M7 straps, 0.544 um wide in pairs every 5.4 um, with M6 below them. The straps are its supply pins. The drop of 1.86% on VDD and 2.29% on VSS (run G) assumes the chip's bumps on a 50 um grid a rail, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um from the block's origin and VSS half a pitch away in both directions, each on a 20 um pad, pads that overhang the block included. A block placed at another offset to the bump grid must have its drop checked again. The drop limit of 2.5% a rail is the block's own, so a chip that adds its own drop above the block must share the limit between the levels. Each 128x64 and 256x64 macro is counted at 1.5 mW and the 256x128 one at 3 mW, 49.5 mW for the 32 macros, in place of the energy tables of their typical views.
 
 Scan
 ----
 
-There are 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_reg``, each in one clock domain. ``scan_en`` selects shift and ``scan_mode`` holds the synchronized resets inactive. Every SDFH flop stores the complement of its scan input, so a chain of odd length inverts between ``scan_in`` and ``scan_out``. The flow writes the chain order to ``scan_chains.txt`` beside the final layout.
+There are 16 chains, each in one clock domain, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - ``clk_core``
+     - 2,340
+     - as shifted in
+   * - 14
+     - ``clk_core``
+     - 2,339
+     - inverted
+   * - 15
+     - ``clk_reg``
+     - 85
+     - inverted
+
+Every SDFH flop stores the complement of its scan input, so a chain of odd length inverts between ``scan_in`` and ``scan_out``. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and both resets high, and drives both clocks at 10 ns. ``scan_mode`` holds the synchronized resets inactive. Unloading the longest chain takes 2,340 shifts. ``scan_chains.txt`` gives the order of every chain, position 0 taking ``scan_in``. In functional mode ``scan_mode`` and ``scan_en`` must be 0.
+
+Open items
+----------
+
+- The figures above are from run G. They will be replaced by those of the closing run.
+- Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
+- The stand-alone SDC lacks the clock path credit of the mode files, up to 35.8 ps at SS, on the pessimistic side.
+- The timing models hold no reset bound and no shift mode.
+- signoff/pending lists two items, both on the mutant draws, none on the layout.

@@ -1,0 +1,81 @@
+Hand-off views
+==============
+
+The hand-off views were built from a copy of run G's results folder with ``make handoff HANDOFF_RESULTS=COPY``, four threads, in 95 s for the views and about 45 s for the read-back. Run G is a stand-in until the closing layout exists, and its figures here will be replaced by the closing run's.
+
+Stand-alone constraints
+-----------------------
+
+The mode files take their port delays from the sign-off helper's mean clock arrival, which integration cannot source. The first stand-alone files folded the late arrival into every maximum delay and the early one into every minimum. Inputs then matched the mode file at every port, but 2,680 outputs did not:
+
+.. code-block:: text
+
+   m_axi_wdata    512 ports  setup +33.725 ps  hold +33.725 ps  (stand-alone minus mode file, SS)
+   m_axi_arvalid    1 port   setup +12.022 ps  hold +33.724 ps
+   reg_rdata       32 ports  setup  +4.214 ps  hold  +4.214 ps
+
+An output's reference register captures, so the timer takes its early arrival for setup and its late one for hold, and also removes the pessimism of the clock path that the reference shares with the launching register. We changed outputs to the early arrival for the maximum and the late one for the minimum. The shared-path credit depends on the launching register, so no plain number can carry it. The check therefore times every port with both files twice, once as sign-off does and once with that credit switched off. Without the credit every slack must be equal to 0.0025 ps, and with it the stand-alone file may be lower but never higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Port slacks equal without the credit
+     - Lower with the credit
+     - Largest gap, setup and hold
+   * - func, SS
+     - 3,938 of 3,938
+     - 2,680
+     - 35.838, 35.838 ps
+   * - func, FF
+     - 3,938 of 3,938
+     - 2,681
+     - 15.565, 15.564 ps
+   * - shift, SS
+     - 3,936 of 3,936
+     - 2,680
+     - 35.839, 35.838 ps
+   * - shift, FF
+     - 3,936 of 3,936
+     - 2,680
+     - 15.565, 15.564 ps
+
+The check was run once on a bad file, ``vtx_func_slow.sdc`` with the AXI4 read inputs' maximum cut from 618.717 to 608.717 ps, and failed:
+
+.. code-block:: text
+
+   FAIL func:slow: 525 port slacks differ without the clock path credit, first m_axi_arready setup 136.494 against 146.493
+   FAIL func:slow: 525 port slacks higher with the stand-alone file, first m_axi_arready setup 136.494 against 146.493
+
+The slacks were read in the place-and-route tool on the final database with its own SPEF, read before and after the constraints as sign-off reads them. Sign-off extracts its own parasitics, so its reference register and offsets can differ slightly from these.
+
+Read-back
+---------
+
+.. code-block:: text
+
+   PASS pins_slow: 2007 ports in the netlist, 2007 signal pins from the abstract, 2007 pins from vtx_slow.lib
+   PASS supplies_slow: VDD POWER on M7, VSS GROUND on M7
+   PASS check_setup_slow: with vtx_func_slow.sdc the same findings as on the layout (2 input ports missing set_input_delay., 37 unconstrained endpoints.; ...)
+   PASS path_slow_m_axi_rvalid: setup slack through m_axi_rvalid 53.404892 ps
+   PASS lef_pin_shapes: every pin has the layout's layer, shape and direction
+   PASS lef_notch: notch (232.632, 96.93) to (387.72, 193.86) um open on every layer
+   PASS lef_pin_access: every signal pin open on its layer and reachable from the outline's edge
+   PASS gds_outline: bounding box (0, 0) to (387.72, 193.86) um
+   PASS gds_notch: no shape inside the notch but the outline and blockage markers on 235/0, 26/0
+   PASS gds_layers: build/vtx/handoff/vtx.gds (top vtx)
+
+What was read, and with what:
+
+- OpenROAD read the technology LEF and the abstract, the kit's LVT, RVT and SLVT Liberty and the macros' Liberty of each corner, and that corner's model, in a session a corner. It linked a top with one instance of ``vtx``, counted 2,007 signal pins from the abstract and from the model against 2,007 ports of the netlist, found both supply pins on M7, ran ``check_setup`` with the functional stand-alone SDC and timed three port paths.
+- KLayout read the GDS: one top cell ``vtx``, its bounding box equal to the outline, 31 layers with shapes, nothing on M8, M9, V7 or V8 (the project's GDS layer check, on the copy) and nothing inside the notch but the outline rectangle (235/0) and the placement blockage marker (26/0).
+- A script compared the abstract with the layout's DEF: size, every pin's layer, shape and direction, 71 strap shapes a supply covering the layout's supply pins, obstructions on M1 to M7 and V0 to V6, none in the notch, and a free path from every signal pin to the edge. It also compared the technology LEF with the kit's and found only whole blocks removed.
+
+``check_setup`` through the models finds what the layout finds with the same file, plus two kinds of unconstrained endpoint. The first is 37 outputs that the layout drives from constants. The second is the reset pins, whose only bound is a maximum delay without a clock, which a model cannot hold. The check accepts these two because the layout shows the same ports without slack and without input delay. Port slacks through the models, against the layout's with the same file, were 10.1 ps lower to 0.4 ps higher at SS setup and 0.6 ps lower to 8.5 ps higher at FF hold, except at the reset pins (171.6 and 70.8 ps higher at SS). These are figures and not a check.
+
+Not read:
+
+- No DRC or LVS was run on ``vtx.gds`` here. It is the final layout's GDS, which sign-off checks.
+- The abstract was not placed or routed to in a real top, so access to pins by a router is shown only geometrically.
+- The shift-mode files were compared on the layout, but not read through a model, since the models hold functional mode only.
+- ``vtx.v`` and ``vtx.spef`` are copies of the final files and were not simulated or re-timed beyond the SDC comparison.
