@@ -102,14 +102,6 @@ what = "constant_output"
 names = ["m_axi_awid[5]", "m_axi_awid[6]", "m_axi_awid[7]"]
 reason = "write IDs run from 0x00 to 0x17, so m_axi_awid bits 7:5 are tied to 0 (Interface, AXI use)"
 
-# REGISTER NAMES
-# The RTL check numbers the bits of each word of these arrays from 0, while
-# synthesis keeps the declared 47:2, so pairing by name is two bits off and
-# everything that the arrays feed looks changed.
-[[retimed]]
-registers = ["u_commit.u_retire.entry_base*", "u_commit.u_retire.slot_bases*"]
-reason = "the arrays hold 46-bit words numbered 47:2, which the check pairs two bits off, so what they feed is compared over the random runs instead"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
