@@ -75,13 +75,13 @@ gatesyn ref --top "$top" "${options[@]}" --remove-port scan_out --findings "$inp
   -o "$inputs/reference.v" "${sources[@]}" > "$work/reference.log" 2>&1 || fail "no reference written, see $work/reference.log"
 
 # UNKNOWNS
-# The job lets an x of the reference take any value. The reference may hold
-# only the x that reads past the end of an array give (commit retirement's
-# six-entry slot arrays), never an undriven net, a z or a full or parallel case.
+# The reference must hold no unknown value: no undriven net, z, full or
+# parallel case, and no read past the end of an array, since an x there
+# could hide a difference between the RTL and the gates.
 unknown=$(grep -E '^(z|undriven|full_case|parallel_case) ' "$inputs/reference.findings" | cut -d' ' -f1 | sort -u | tr '\n' ' ')
 [ -z "$unknown" ] || fail "the reference holds unknowns of kinds '$unknown', see $inputs/reference.findings"
-stray=$(grep '^warning .*can pass the end' "$inputs/reference.findings" | grep -v 'rtl/vtx_commit_retire.sv')
-[ -z "$stray" ] || fail "reads past an end outside commit retirement: $stray"
+past_end=$(grep '^warning .*can pass the end' "$inputs/reference.findings")
+[ -z "$past_end" ] || fail "reads past the end of an array: $past_end"
 
 # NETLIST
 python3 - "$netlist" "$inputs/netlist.v" <<'PYTHON' || fail "can't take scan_out off $netlist"
