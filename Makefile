@@ -113,13 +113,15 @@ route: cts
 # ECO
 # The last setup and hold misses are repaired on the routed database, timed
 # with parasitics extracted from its wires. The result takes the place of
-# 5_route.odb, and the router's own copy stays as 5_route_pre_eco.odb.
+# 5_route.odb, and the router's own copy stays as 5_route_pre_eco.odb. Hold
+# is repaired to 5 ps above the 8 ps uncertainty, since flat timing at the top
+# reads hold inside a block 4 to 6 ps worse than the block alone.
 ECO_INPUTS = $(RESULTS)/5_route_pre_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/pre_global_route.tcl constraints/vtx_func.sdc
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.done,\
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast \
-			ECO_CHECK=hold ECO_INPUT=5_route_pre_eco ECO_OUTPUT=5_4_eco_hold ECO_HOLD_MARGIN=10 \
+			ECO_CHECK=hold ECO_INPUT=5_route_pre_eco ECO_OUTPUT=5_4_eco_hold ECO_HOLD_MARGIN=5 \
 			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow \
 			ECO_CHECK=setup ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco_setup ECO_SETUP_MARGIN=5 \

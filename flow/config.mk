@@ -75,7 +75,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_MODE_SDC = $(PROJECT)/constraints/vtx_func.sdc
 export MACRO_CLOCK_LEAD = 50
 export PORT_CLOCK_SPREAD = 20
-export HOLD_SLACK_MARGIN = 10
+# The constraints carry the specification's 8 ps of hold uncertainty, so the
+# repairs at the tree and at global routing add no margin. At 10 ps, with
+# estimated clock wires that put some port registers twice as late as
+# extraction does, they gave input ports up to six hold buffers, each costing
+# 2.5 times its fast-corner delay in setup at the slow corner.
+export HOLD_SLACK_MARGIN = 0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

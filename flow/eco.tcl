@@ -1,22 +1,35 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# CORNERS
+# Hold is repaired with the slow corner loaded too, so that the repair keeps
+# the setup slack there. Its buffers take 2.5 times as long at the slow
+# corner, and with the fast corner alone it saw over 160 ps of setup to spend.
+if {$::env(ECO_CHECK) eq "hold" && "slow" ni $::env(CORNERS)} {
+    set ::env(CORNERS) [concat $::env(CORNERS) slow]
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
 proc eco_extract {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$name.spef
-    read_spef $::env(RESULTS_DIR)/$name.spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $::env(RESULTS_DIR)/$name.spef
+    }
 }
 
-# One corner a session, as sign-off times them: the ports' reference register
-# is picked from the corners loaded, so hold at the ports reads differently
-# with both corners in one session.
+# The constraints are read once the extracted wires are in, because they pick
+# the port delays' reference register from the clock arrivals that they find.
+eco_extract $::env(ECO_OUTPUT)_before
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# The first corner is the one that the check is reported at.
 set corner [lindex $::env(CORNERS) 0]
 set check $::env(ECO_CHECK)
 set flag [expr {$check eq "setup" ? "-max" : "-min"}]
@@ -24,7 +37,6 @@ proc eco_slack {label corner check flag} {
     puts [format "eco: %s %s %s %.1f ps, total %.1f ps" $corner $check $label [worst_slack $flag] [total_negative_slack $flag]]
 }
 
-eco_extract $::env(ECO_OUTPUT)_before
 eco_slack before $corner $check $flag
 
 # REPAIR

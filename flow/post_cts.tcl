@@ -112,10 +112,12 @@ proc pin_center {iterm} {
 
 # CONSTRAINTS
 # The mode's constraints are read again with the tree in place, so that the
-# port delays count from the registers' mean clock arrival.
+# port delays count from the registers' mean clock arrival. The wires are
+# estimated first, because the constraints pick their reference register
+# from the clock arrivals that they find.
 set ::clock_tree_built 1
-source $::env(CTS_MODE_SDC)
 estimate_parasitics -placement
+source $::env(CTS_MODE_SDC)
 
 # REGISTER CLOCK PORT
 # The tree builder may leave a small clock bare. A buffer at the port gives
@@ -287,13 +289,17 @@ proc balance_port_registers {block clock_pins scenes} {
 balance_port_registers $block $port_clock_pins $scenes
 
 # TIMING REPAIR
-# Repair and legalizing move registers and so their clock wires. The port
-# registers are looked at again afterwards.
+# The macro clocks and the port registers have moved clock wires, so the
+# constraints pick their reference register again before the repair. Repair
+# and legalizing move registers too, and the port registers are looked at
+# again afterwards.
+source $::env(CTS_MODE_SDC)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 balance_port_registers $block $port_clock_pins $scenes
+source $::env(CTS_MODE_SDC)
 
 # REPORTS
 set channel [open $::env(REPORTS_DIR)/4_clock.rpt w]

@@ -8,9 +8,12 @@ if {$::env(SLACK_LAYOUT) eq "3_place"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
 } else {
+    # The SPEF goes in first, because the constraints pick the port delays'
+    # reference register from the clock arrivals that they find. Read without
+    # wires, they counted the ports from a register 6 ps after the mean.
+    read_spef $::env(RESULTS_DIR)/$::env(SLACK_LAYOUT).spef
     set ::clock_tree_built 1
     read_sdc $::env(SLACK_SDC)
-    read_spef $::env(RESULTS_DIR)/$::env(SLACK_LAYOUT).spef
     set_propagated_clock [all_clocks]
 }
 
