@@ -42,6 +42,7 @@ Models and checks
 - At the end of every run the bench waits until every expected frame and completion has been seen, then compares the rings in memory, ``DROP_COUNT``, ``ERROR_COUNT`` and ``FRAME_COUNT``, and the per-queue registers of up to eight queues, and flushes and compares the bitmap when logging is on.
 - After that the block has nothing left to read, write or send, so ``m_axi_arvalid``, ``m_axi_awvalid`` and ``tx_axis_tvalid`` must stay low for 2,000 cycles.
 - A core reset leaves every queue disabled and no dirty mark held, so from the reset until the next request that enables a queue, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``tx_axis_tvalid`` must stay low. This covers every run, including the reset at its start.
+- Design assertions run with every test. Commit retirement asserts that its head and tail pointers, and its last opened slot whenever a write is marked sent, name one of its six batch slots. The sign-off command's design check refuses a bench that reaches inside the design, so this assertion stands in the RTL, as the lane's does. Letting the tail reach 6 in a local copy made it fail at 2,536 ns of the ``order`` run, 1.1 us before the port checks saw a wrong used index.
 - A read of ``Q_SHADOW_INDEX`` of an idle queue must give its last completion count exactly. A read of a busy queue must lie between the completions posted before the request was raised and the chains handed out when it is answered.
 
 A watchdog ends a run with ``BENCH FAIL`` after 200 us (400 us for ``workload``), and a run stops after 20 failures.
@@ -197,7 +198,9 @@ Before the draw was run again, each addition was tried on its own mutant, with t
      - Before
      - After the first additions
      - After the second additions
+     - Slot arrays read by comparison
    * - Default, all modules
+     - 28 of 30
      - 28 of 30
      - 28 of 30
      - 28 of 30
@@ -205,14 +208,19 @@ Before the draw was run again, each addition was tried on its own mutant, with t
      - 19 of 20
      - 19 of 20
      - 19 of 20
+     - 19 of 20
    * - ``--seed 2``, all modules
      - 22 of 30
      - 24 of 30
+     - 25 of 30
      - 25 of 30
    * - ``--seed 2``, control logic
      - 14 of 20
      - 14 of 20
      - 16 of 20
+     - 17 of 20
+
+The last column was taken after commit retirement began to read its six slot arrays by comparing the head with each slot, with the same bench. The draw over all modules is unchanged, and one more control mutant is caught in the second draw.
 
 The second draw still misses the bar of 26 over all modules by one mutant. Every survivor left is listed below with the reason that no test at the ports shows it.
 
@@ -227,9 +235,9 @@ The second draw still misses the bar of 26 over all modules by one mutant. Every
    * - Service scheduler: queue 16k + 10 taken as at or after the pointer, and group 13 taken as after it
      - Only the order in which eligible queues are served changes. Interface states no order between queues.
    * - Dirty logger: the read-request handshake term inverted in a write-back slot's state
-     - The slot leaves the read-request state in the cycle after its read is armed instead of at the address handshake. In between, only the read arbiter's pick looks at that state, and the pick is taken only while no read is armed or waiting for ``arready``. The slot number and address are latched when the read is armed, and its data returns in issue order by the slot recorded at the handshake. The read, its data and the write-back are therefore the same under every ``arready`` pattern. The check's proof did not finish within its time limit.
+     - The slot leaves the read-request state in the cycle after its read is armed instead of at the address handshake. In between, only the read arbiter's pick looks at that state, and the pick is taken only while no read is armed or waiting for ``arready``. The slot number and address are latched when the read is armed, and its data returns in issue order by the slot recorded at the handshake. The read, its data and the write-back are therefore the same under every ``arready`` pattern, provided that read data only follows its address handshake. Neither the check's proof nor ours (see Survivor proofs) finished.
    * - Avail: a queue left pending after it starts a fetch
-     - The held count marks the fetch, so the queue is not offered while its fetch is in flight, and the fetch's beat sets the pending flag again.
+     - The held count marks the fetch, so the queue is not offered while its fetch is in flight, and the fetch's beat sets the pending flag again. Neither the check's proof nor ours (see Survivor proofs) finished.
    * - Merge: the priority mask updated only when no lane has a word
      - Only the order of words between lanes changes, which Interface leaves free.
    * - Reset synchronizer: the scan bypass stuck at 0
@@ -238,6 +246,42 @@ The second draw still misses the bar of 26 over all modules by one mutant. Every
      - The write path takes the logger's data only after its address, and in that cycle the write ends, so ``w_sent`` is never needed.
    * - Avail: held counts not cleared by the core reset
      - Enabling a queue clears its held count, and after a core reset no queue takes a head before it is programmed and enabled.
+
+Survivor proofs
+---------------
+
+The mutants check replaces a mutant only when its own proof, of about a minute, shows that no output changes. The two survivors above whose reasons rest on a reading of the RTL are also given to a longer proof of our own. ``tests/mutants/`` holds each as a patch of one RTL file that makes the change the check reports, and ``tests/mutants/prove.sh PATCH WORK`` runs it:
+
+- The original and the mutated module are read by the SystemVerilog front end that the mutants check uses (Yosys with read_slang).
+- A miter compares every output of the two modules in every cycle, valid or not.
+- The SRAM wrappers are cut out. Their inputs become outputs that must agree, and their read data is one free input shared by both sides.
+- Every register starts at zero, as in the check's own proofs. The reset and every other input stay free, so a reset in mid-traffic is covered.
+- SymbiYosys proves the miter with ABC's PDR engine, which passes only on an inductive proof.
+
+A patch may name an environment in its header. ``tests/mutants/vtx_dirty_environment.sv`` passes a bitmap read beat to the dirty logger only while one of its reads is in flight, as AXI4 guarantees for ID 0x20. Without it the dirty logger's mutant differs at once, because a beat that arrives before the address handshake reaches the mutated slot, which already waits for its data.
+
+The miter was first checked on two faulty changes of the dirty logger. With ``flush_busy`` high only during the sweep it fails at step 1 in 5 s, and with read data taken by every waiting slot it fails at step 144 in 159 s, after the 128 cycles in which the coalescing table is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Survivor
+     - Patch
+     - Result
+   * - Dirty logger, slot 1's read-request handshake term inverted (draw 2, mutant 32)
+     - ``dirty_read_request_exit.patch``
+     - no proof in 2,400 s (PDR at frame 129)
+   * - Avail, a queue left pending after it starts a fetch (draw 2, mutant 33)
+     - ``avail_pending_after_fetch.patch``
+     - no proof in 1,800 s (PDR at frame 14)
+
+We tried the equivalence checker first, in its sequential mode from a reset with free registers (``tools/mutant_proof.sh`` holds the job, for the same patches). It gave no answer on either mutant, after 735 s of a 900 s budget on the avail mutant and 1,199 s of 1,800 s on the dirty logger's with its environment, because the registers of the two designs do not pair one to one. The mutated register holds another value than the original for many cycles without reaching an output, so any proof has to find the invariant that hides the difference, and neither prover found it in the time given.
+
+- Dirty logger. The invariant must tie the slot's state to the read arbiter's pick and to the order queue of reads in flight, and the prover first has to pass the 128 cycles of the table clear. The same change in all four slots gave no proof in 1,500 s either, nor did ABC's interpolation and PDR after latch correspondence in 1,400 s each.
+- Avail. The invariant is that the two pending flags of a queue differ only while its held count reads 14 (fetch in flight), which holds for each of the 256 queues. A miter that also asserts this per queue, with the held counts equal, was stopped after 20 minutes with no proof, and ABC's signal correspondence followed by PDR gave none in 1,500 s.
+
+Both survivors therefore stay open, with the reasons in the table above and no test that shows them. The draw with ``--seed 2`` still catches 25 of 30, under the bar of 26.
 
 Assumptions
 -----------
