@@ -86,3 +86,33 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - 38,696
      - Sign-off
+   * - H
+     - commit "Read commit retirement's slot arrays only at slots that exist...", with run G's flow
+     - GDS, slack script, equivalence proved, sign-off ``rtl`` and ``equiv``
+     - +6.5 (placed +12.3)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 38,792
+     - Timing review
+   * - I
+     - H, with the SPEF read before the constraints, no hold margin before routing and a 5 ps ECO margin
+     - GDS, slack script
+     - +6.1
+     - 0
+     - +8.1
+     - not read
+     - 0
+     - not read
+     - Timing review
+   * - J
+     - I, with the clock tree hook's constraints read on estimated wires (commit "Pick the port delays' reference register...")
+     - GDS, slack script
+     - +7.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not read
+     - Timing review
