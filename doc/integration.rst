@@ -122,15 +122,15 @@ The project's mode files (``constraints/vtx_func.sdc`` and ``vtx_shift.sdc``) me
      - ``clk_core`` early, late
      - ``clk_reg`` early, late
    * - SS (``*_slow.sdc``)
-     - 285.857, 333.717 ps
-     - 82.862, 98.398 ps
+     - 286.875, 338.541 ps
+     - 70.814, 84.611 ps
    * - FF (``*_fast.sdc``)
-     - 172.096, 199.593 ps
-     - 46.888, 54.730 ps
+     - 181.382, 211.647 ps
+     - 38.805, 45.588 ps
 
-For example, the AXI4 read inputs carry ``-max 618.717`` (285 + 333.717) and ``-min 285.857`` in ``vtx_func_slow.sdc``, and the AXI4 outputs ``-max -48.717`` and ``-min -285.857``. Use the file of the corner that is timed. A figure from one corner applied at the other is wrong by up to 134 ps.
+For example, the AXI4 read inputs carry ``-max 623.541`` (285 + 338.541) and ``-min 286.875`` in ``vtx_func_slow.sdc``, and the AXI4 outputs ``-max -53.541`` and ``-min -286.875``. Use the file of the corner that is timed. A figure from one corner applied at the other is wrong by up to 127 ps.
 
-Each stand-alone file is checked against its mode file on the final layout. Timed without common path pessimism removal, every port gives the same setup and hold slack with both files. With it, the mode file earns a credit that a plain number cannot carry, because its reference register shares clock tree with the register behind each output. The stand-alone file is therefore lower at some outputs and never higher. The gap is at most 35.8 ps at SS and 15.6 ps at FF (run G).
+Each stand-alone file is checked against its mode file on the final layout. Timed without common path pessimism removal, every port gives the same setup and hold slack with both files. With it, the mode file earns a credit that a plain number cannot carry, because its reference register shares clock tree with the register behind each output. The stand-alone file is therefore lower at some outputs and never higher. The gap is at most 31.0 ps at SS and 14.8 ps at FF (run K).
 
 Timing models
 -------------
@@ -144,7 +144,7 @@ The models leave out the following:
 - 37 outputs that the layout drives from constants (the upper address bits among them), which have no arc;
 - the crossing bounds inside the block, which stay with the block.
 
-Read into a one-instance top with the stand-alone SDC, the models give port slacks within 10.1 ps below and 0.4 ps above the layout's at SS setup, and within 0.6 ps below and 8.5 ps above at FF hold (run G, reset pins aside, where the model reads 171.6 and 70.8 ps above).
+Read into a one-instance top with the stand-alone SDC, the models give setup slacks at SS from 6.8 ps below to 69.1 ps above the layout's, the upper end at ``rst_core_n``, and hold slacks at FF from 0.4 ps below to 6.5 ps above (run K).
 
 Power
 -----
@@ -183,6 +183,6 @@ Open items
 
 - The figures above are from run G. They will be replaced by those of the closing run.
 - Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
-- The stand-alone SDC lacks the clock path credit of the mode files, up to 35.8 ps at SS, on the pessimistic side.
+- The stand-alone SDC lacks the clock path credit of the mode files, up to 31.0 ps at SS, on the pessimistic side.
 - The timing models hold no reset bound and no shift mode.
 - signoff/pending lists two items, both on the mutant draws, none on the layout.

@@ -1,7 +1,29 @@
 Hand-off views
 ==============
 
-The hand-off views were built from a copy of run G's results folder with ``make handoff HANDOFF_RESULTS=COPY``, four threads, in 95 s for the views and about 45 s for the read-back. Run G is a stand-in until the closing layout exists, and its figures here will be replaced by the closing run's.
+The hand-off views of release 1.0 were built by ``make handoff`` (four threads) in the clean clone of the closing run K, from its final layout, in 83 s for the views and about 45 s for the read-back, and every check passed. The scripts were first developed on a copy of run G's results folder (``make handoff HANDOFF_RESULTS=COPY``), and the sections below keep the figures of that development where they say run G.
+
+Closing run
+-----------
+
+.. code-block:: text
+
+   handoff: clk_core at slow, u_merge.g_gearbox[1].u_gearbox.data[0][101]$_DFFE_PP_/CLK early 286.875 ps, late 338.541 ps
+   handoff: clk_core at fast, g_lane[1].u_lane.fold_row_data[95]$_DFFE_PP_/CLK early 181.382 ps, late 211.647 ps
+   PASS func:slow: 3938 port slacks equal without the clock path credit
+   PASS func:slow: no port slack higher with the stand-alone file; 2680 lower by the credit, at most 31.034 ps setup and 31.034 ps hold
+   PASS func:fast: no port slack higher with the stand-alone file; 2681 lower by the credit, at most 14.833 ps setup and 14.833 ps hold
+   PASS shift:slow: 3936 port slacks equal without the clock path credit
+   PASS pins_slow: 2007 ports in the netlist, 2007 signal pins from the abstract, 2007 pins from vtx_slow.lib
+   PASS check_setup_fast: with vtx_func_fast.sdc the same findings as on the layout (2 input ports missing set_input_delay., 37 unconstrained endpoints.; ...)
+   PASS lef_VDD: USE POWER, 71 shapes on M7, covering the layout's 71 pin shapes
+   PASS lef_notch: notch (232.632, 96.93) to (387.72, 193.86) um open on every layer
+   PASS gds_layers_present: 31 layers with shapes, none of M8, M9, V7, V8
+   model_slow: setup slack through the model minus the layout's, over 1968 ports: -6.8 ps (m_axi_rdata[456]) to +69.1 ps (rst_core_n)
+   model_fast: hold slack through the model minus the layout's, over 1966 ports: -0.4 ps (m_axi_araddr[7]) to +6.5 ps (m_axi_rdata[456])
+   PASS handoff_files: 0 failed
+
+The record does not name the two input ports that ``check_setup`` finds without an input delay. It finds the same two on the layout with the same file.
 
 Stand-alone constraints
 -----------------------
