@@ -147,6 +147,55 @@ estimate_parasitics -placement
 # tree, where they would slow every register below the tap. At the slow
 # corner the lead is larger, which costs only the macro inputs, whose
 # drivers are registers next to them.
+# The buffers draw the most current of any cell, and a channel between
+# mirrored macros has one pair of M5 straps, where its rails rise to the
+# grid. A buffer at the far side of the channel from that pair put its rail
+# 6.5 mV above its neighbours, so each buffer is centred on the nearest pair
+# on the channel side of its pins, within 8 um.
+set ::m5_columns {}
+foreach wire [[$block findNet VSS] getSWires] {
+    foreach shape [$wire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [$shape getDY] > [$shape getDX]} {
+            lappend ::m5_columns [expr {double([$shape xMin] + [$shape xMax]) / 2 / $dbu + 0.096}]
+        }
+    }
+}
+set ::m5_columns [lsort -real -unique $::m5_columns]
+set ::macro_boxes {}
+set core_box [$block getCoreArea]
+set ::core_x [list [expr {double([$core_box xMin]) / $dbu + 0.5}] [expr {double([$core_box xMax]) / $dbu - 0.5}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_box [$inst getBBox]
+        lappend ::macro_boxes [lmap value [list [$macro_box xMin] [$macro_box yMin] [$macro_box xMax] [$macro_box yMax]] { expr {double($value) / $dbu} }]
+    }
+}
+
+proc strap_column {pin_x pin_y side} {
+    set best ""
+    foreach column $::m5_columns {
+        if {$column < [lindex $::core_x 0] || $column > [lindex $::core_x 1]} {
+            continue
+        }
+        set covered 0
+        foreach macro_box $::macro_boxes {
+            lassign $macro_box x0 y0 x1 y1
+            if {$column > $x0 - 2.0 && $column < $x1 + 2.0 && $pin_y >= $y0 && $pin_y <= $y1} {
+                set covered 1
+            }
+        }
+        if {$covered} {
+            continue
+        }
+        if {$side < 0 && $column <= $pin_x - 1.0 && $pin_x - $column <= 8.0} {
+            set best $column
+        } elseif {$side > 0 && $column >= $pin_x + 1.0 && $column - $pin_x <= 8.0 && $best eq ""} {
+            set best $column
+        }
+    }
+    return $best
+}
+
 set lead $::env(MACRO_CLOCK_LEAD)
 set ::macro_clock_taps {}
 set means [register_means clk_core $scenes]
@@ -190,6 +239,10 @@ dict for {inst_name iterms} $pins_of {
     set box [[[lindex $iterms 0] getInst] getBBox]
     set side [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -2.0 : 2.0}]
     set location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]
+    set column [strap_column [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $side]
+    if {$column ne ""} {
+        set location [list [expr {$column - 0.486}] [expr {double($y) / $dbu}]]
+    }
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name macro_clock -net_name macro_clock \
                                          -location $location -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]]]
     set probe [sta::db_to_sta_pin [lindex $iterms 0]]
