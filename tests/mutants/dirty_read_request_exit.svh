@@ -91,7 +91,9 @@ for (genvar position = 0; position < 4; position++) begin : in_flight
   end
 end
 
+// The read path's own proof takes this as the dirty logger's promise.
 always_comb begin
+  no_fifth_read: assert (!(gold.u_dirty.dt_ar_valid && gold.reads_in_flight >= 3'd4));
   in_flight_count: assert (gold.reads_in_flight <= 3'd4
                            && 2'(gold.u_dirty.read_tail - gold.u_dirty.read_head) == gold.reads_in_flight[1:0]);
   taken_waits: assert (!gold.u_dirty.r_taken || gold.u_dirty.slot_state[gold.u_dirty.r_taken_slot] == READ_WAIT);
