@@ -235,9 +235,9 @@ The second draw still misses the bar of 26 over all modules by one mutant. Every
    * - Service scheduler: queue 16k + 10 taken as at or after the pointer, and group 13 taken as after it
      - Only the order in which eligible queues are served changes. Interface states no order between queues.
    * - Dirty logger: the read-request handshake term inverted in a write-back slot's state
-     - The slot leaves the read-request state in the cycle after its read is armed instead of at the address handshake. In between, only the read arbiter's pick looks at that state, and the pick is taken only while no read is armed or waiting for ``arready``. The slot number and address are latched when the read is armed, and its data returns in issue order by the slot recorded at the handshake. The read, its data and the write-back are therefore the same under every ``arready`` pattern, provided that read data only follows its address handshake. Neither the check's proof nor ours (see Survivor proofs) finished.
+     - The slot leaves the read-request state in the cycle after its read is armed instead of at the address handshake. In between, only the read arbiter's pick looks at that state, and the pick is taken only while no read is armed or waiting for ``arready``. The slot number and address are latched when the read is armed, and its data returns in issue order by the slot recorded at the handshake. The read, its data and the write-back are therefore the same under every ``arready`` pattern, provided that read data only follows its address handshake. Our proof shows this under that rule, and a second proof shows that the read path gives the rule (see Survivor proofs). At the dirty logger's own ports, without the rule, the mutant differs, so the check still counts it.
    * - Avail: a queue left pending after it starts a fetch
-     - The held count marks the fetch, so the queue is not offered while its fetch is in flight, and the fetch's beat sets the pending flag again. Neither the check's proof nor ours (see Survivor proofs) finished.
+     - The held count marks the fetch, so the queue is not offered while its fetch is in flight, and the fetch's beat sets the pending flag again. Our proof shows that no output of the avail unit changes, with no assumption (see Survivor proofs).
    * - Merge: the priority mask updated only when no lane has a word
      - Only the order of words between lanes changes, which Interface leaves free.
    * - Reset synchronizer: the scan bypass stuck at 0
@@ -262,6 +262,8 @@ A patch may name an environment in its header. ``tests/mutants/vtx_dirty_environ
 
 The miter was first checked on two faulty changes of the dirty logger. With ``flush_busy`` high only during the sweep it fails at step 1 in 5 s, and with read data taken by every waiting slot it fails at step 144 in 159 s, after the 128 cycles in which the coalescing table is cleared.
 
+The first proofs of the two survivors, on the plain miter, gave no answer:
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -276,12 +278,32 @@ The miter was first checked on two faulty changes of the dirty logger. With ``fl
      - ``avail_pending_after_fetch.patch``
      - no proof in 1,800 s (PDR at frame 14)
 
-We tried the equivalence checker first, in its sequential mode from a reset with free registers (``tools/mutant_proof.sh`` holds the job, for the same patches). It gave no answer on either mutant, after 735 s of a 900 s budget on the avail mutant and 1,199 s of 1,800 s on the dirty logger's with its environment, because the registers of the two designs do not pair one to one. The mutated register holds another value than the original for many cycles without reaching an output, so any proof has to find the invariant that hides the difference, and neither prover found it in the time given.
+The equivalence checker's sequential mode (``tools/mutant_proof.sh`` holds the job) gave no answer either, after 735 s of a 900 s budget on the avail mutant and 1,199 s of 1,800 s on the dirty logger's, because the registers of the two designs do not pair one to one. The mutated register holds another value than the original for many cycles without reaching an output, so a proof needs the invariant that hides the difference. We therefore wrote those invariants down and proved them together with the outputs. Every invariant is an assertion, and none is assumed.
 
-- Dirty logger. The invariant must tie the slot's state to the read arbiter's pick and to the order queue of reads in flight, and the prover first has to pass the 128 cycles of the table clear. The same change in all four slots gave no proof in 1,500 s either, nor did ABC's interpolation and PDR after latch correspondence in 1,400 s each.
-- Avail. The invariant is that the two pending flags of a queue differ only while its held count reads 14 (fetch in flight), which holds for each of the 256 queues. A miter that also asserts this per queue, with the held counts equal, was stopped after 20 minutes with no proof, and ABC's signal correspondence followed by PDR gave none in 1,500 s.
+- Avail (``tests/mutants/prove_merged.sh``, invariants in ``avail_pending_after_fetch.sv``). Every signal that has the same name on both sides is merged into one, and each merge carries an assertion that the mutant's own value agrees, 6,053 in all. The script fails when an output port or an SRAM pin is not among them. The pending flags stay apart, with the invariant that a queue's two flags differ only while its held count reads 14 (fetch in flight) and the mutant's is set, and the same rule for the retire stage's flag. PDR proves every assertion from a start of zeros with the reset and every input free, in about 30 s.
+- Dirty logger (``tests/mutants/prove_invariants.sh``, invariants in ``dirty_read_request_exit.svh``). The two copies hold the same state except that the mutant's slot 1 may already wait for its data while its read address is offered, and the read arbiter and the count of reads in flight keep that safe. The logger also never offers a fifth read. k-induction at depth 1 proves the miter and the invariants in about 30 s, inside the environment that passes read data to the logger only while one of its reads has passed the address handshake.
+- Read path (``tests/mutants/prove_environment.sh vtx_rdpath_dirty_reads.sv``). The read path, as wired in ``vtx``, gives the dirty logger that environment, with a host that answers ID 0x20 only while such a read is outstanding, as AXI4 requires. PDR proves it in about 10 s. It assumes that the logger offers no fifth read, which the logger's own proof asserts. The two proofs are joined by that argument and not by one proof of the whole.
 
-Both survivors therefore stay open, with the reasons in the table above and no test that shows them. The draw with ``--seed 2`` still catches 25 of 30, under the bar of 26.
+Each script reports FAIL on a change that is visible at the ports. ``visible_avail_size_enable.patch`` fails in 22 s and ``visible_avail_head_release.patch`` at step 20, ``visible_dirty_read_valid.patch`` fails in 2 s, and a proof that runs out of time reports FAIL. Without the environment, PDR finds a trace in 661 s in which read beats arrive with no read outstanding and the mutant raises ``dt_aw_valid`` and ``dt_w_valid`` at step 180. Such a trace breaks AXI4 at ``vtx``'s ports, so no bench test can show this mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Survivor
+     - Command
+     - Result
+   * - Avail, a queue left pending after it starts a fetch
+     - ``prove_merged.sh avail_pending_after_fetch.patch avail_pending_after_fetch.sv WORK``
+     - PASS, no output of the unit changes
+   * - Dirty logger, slot 1's read-request handshake term inverted
+     - ``prove_invariants.sh dirty_read_request_exit.patch dirty_read_request_exit.svh WORK``
+     - PASS under the AXI4 read-order environment
+   * - Read path gives that environment
+     - ``prove_environment.sh vtx_rdpath_dirty_reads.sv WORK``
+     - PASS, with an AXI4 host
+
+The mutants check counts both as survivors, since its own proof is about a minute long and has no environment. The draw with ``--seed 2`` therefore still catches 25 of 30, under the bar of 26, and the row stays open.
 
 Assumptions
 -----------
