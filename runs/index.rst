@@ -116,3 +116,33 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - not read
      - Timing review
+   * - K
+     - commit "Keep the equivalence checker's sequential job for mutated modules", the first clean-clone ``make signoff``, six threads
+     - GDS, whole sign-off (SIGNOFF FAIL on ``ir``), own checks passed
+     - sign-off +11.2
+     - 0
+     - sign-off +7.3
+     - not read
+     - 0
+     - not read
+     - Closing run
+   * - L
+     - K, with the macro clock buffers centred on their channel's strap pair
+     - GDS, slack script
+     - +15.4
+     - 0
+     - +7.6
+     - not read
+     - not read
+     - not read
+     - Closing run
+   * - M
+     - commit "Centre the macro clock buffers on their channel's strap pair", clean-clone ``make signoff``
+     - GDS, whole sign-off (SIGNOFF PASS, 28 checks), own checks passed
+     - +15.4, sign-off +21.8 (placed +12.3)
+     - 0
+     - +7.6, sign-off +7.4
+     - 0
+     - 0
+     - 38,661
+     - Closing run

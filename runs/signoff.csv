@@ -6,17 +6,17 @@ vtx,bench_merge_ideal_bytes_per_cycle,47.262
 vtx,bench_stream_bytes_per_cycle,38.55
 vtx,bench_sustain_end_ns,149892
 vtx,bench_sustain_start_ns,142606
-vtx,cell_area_um2,24232.2
+vtx,cell_area_um2,24206.5
 vtx,core_area_um2,72669.6
 vtx,die_area_um2,75163.4
 vtx,excepted_endpoints,342
 vtx,exceptions,13
-vtx,hold_slack_ns,0.010608
+vtx,hold_slack_ns,0.0074
 vtx,max_delays_ns,0.714
 vtx,merge_efficiency,1.00385
 vtx,period_ns,0.714
-vtx,power_mw,133.537
-vtx,setup_slack_ns,0.016664
-vtx,synth_cells,121403
-vtx,timed_endpoints,151362
-vtx,wire_length_um,1.43093e+06
+vtx,power_mw,131.28
+vtx,setup_slack_ns,0.021753
+vtx,synth_cells,122944
+vtx,timed_endpoints,151366
+vtx,wire_length_um,1.43997e+06
