@@ -112,3 +112,53 @@ The plan was reviewed before any design work by working concrete cases through i
      - high
      - D moves to the new index X only when ``(X - D) mod 65536`` is between 1 and the ring size.
      - ``stale``
+
+Review of run G
+---------------
+
+Run G passed a whole sign-off on a copy of its layout, and a review of that run found the faults below. Each is fixed at its cause or stays open in signoff/pending with its figure. The closing run is the whole ``make signoff`` from a clean clone (Runs, run M).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Commit retirement read its six-entry slot arrays with a 3-bit head, which can name 6 or 7, so the RTL held x there. The equivalence job needed the reference's unknowns treated as free, and an x-optimistic read can hide a difference between simulation and gates.
+     - medium
+     - The arrays are read by comparing the head with each slot. An assertion in the RTL, run by every bench test, checks that the pointers name one of six slots. The equivalence job runs with the checker's default treatment of x and fails on any read past an end.
+     - ``make equiv`` (proved in 33 s in run M), the bench, the assertion's failing run in Testbench
+   * - G2
+     - Sign-off's RTL check paired ``entry_base`` and ``slot_bases``, numbered 47:2, two bits off, and a ``[[retimed]]`` entry whose premise was false left 610 compare points to random runs.
+     - low
+     - The fields hold the dword address numbered from 0, and the entry is gone. In run M 354 of 110,827 points still rest on random runs, all in the lanes' checksum arithmetic, which the project's equivalence proof covers.
+     - sign-off ``rtl`` in run M
+   * - G3
+     - The project's slack script read +5.7 ps of setup at SS where sign-off read +16.7 ps on the same layout.
+     - medium
+     - The script read the constraints before the SPEF, so the port delays counted from a register picked without wires, 6 ps after the mean. It now reads the SPEF first, as do the routed ECO and the clock tree hook. The rest is the flow's own extraction, 4 to 11 ps pessimistic on those paths at SS. In run M the script reads +15.4 ps and sign-off +21.8 ps.
+     - runs/timing_review.rst, run M
+   * - G4
+     - The worst setup path at SS, ``m_axi_bvalid`` to ``u_wrpath.b_id[6]``, carried six hold buffers (about 170 ps at SS).
+     - medium
+     - The hold margins at the tree and at global routing are gone and the ECO repairs to 5 ps with the slow corner loaded. The estimates before routing still place these registers later than extraction does, so buffers remain beyond the need. In run M the path has four hold buffers (about 141 ps at SS) and +43.0 ps of setup at SS, hold from ``m_axi_bvalid`` at FF is +25.5 ps, and the worst setup path at SS is no longer a port path. Open as ``port-hold-buffers``.
+     - runs/timing_review.rst, runs/closing.rst, signoff/pending
+   * - G5
+     - The README's target table left out specified targets that the project measures.
+     - low
+     - Every specified target has a row with its figure and the run that gave it.
+     - README
+   * - G6
+     - Two survivors of the second mutant draw were argued invisible at the ports with no proof.
+     - medium
+     - Settled by proof, and the design and the draw are unchanged. The avail mutant is proved to change no output of its unit, with no assumption. The dirty logger's is proved to change none while read data follows its address handshake, and a second proof shows that the read path gives that order with an AXI4 host. The check's own one-minute proof has no environment and still counts both, so the second draw stays at 25 of 30. Open as ``mutants-seed2``.
+     - ``tests/mutants/prove_merged.sh``, ``prove_invariants.sh``, ``prove_environment.sh`` (Testbench, Survivor proofs)
+   * - G7
+     - The ``mutants-lane`` row must stay only while it is true.
+     - low
+     - Tried again with sign-off 1.6d and the lane in the draw, on the closing RTL and on a second machine. The workload run still fails with no mutant on (byte 0 reads 0x07 where 0x01 is expected), so the row stays. The bench's ``chains`` run stands in, with checksums at odd and even ``csum_start`` and buffers at odd alignment.
+     - runs/signoff/lane_trial.log, ``chains``
