@@ -122,15 +122,15 @@ The project's mode files (``constraints/vtx_func.sdc`` and ``vtx_shift.sdc``) me
      - ``clk_core`` early, late
      - ``clk_reg`` early, late
    * - SS (``*_slow.sdc``)
-     - 286.875, 338.541 ps
-     - 70.814, 84.611 ps
+     - 285.002, 338.221 ps
+     - 69.649, 83.334 ps
    * - FF (``*_fast.sdc``)
-     - 181.382, 211.647 ps
-     - 38.805, 45.588 ps
+     - 180.385, 210.700 ps
+     - 38.319, 45.068 ps
 
-For example, the AXI4 read inputs carry ``-max 623.541`` (285 + 338.541) and ``-min 286.875`` in ``vtx_func_slow.sdc``, and the AXI4 outputs ``-max -53.541`` and ``-min -286.875``. Use the file of the corner that is timed. A figure from one corner applied at the other is wrong by up to 127 ps.
+For example, the AXI4 read inputs carry ``-max 623.221`` (285 + 338.221) and ``-min 285.002`` in ``vtx_func_slow.sdc``, and the AXI4 outputs ``-max -0.002`` (285 - 285.002) and ``-min -338.221``. Use the file of the corner that is timed. A figure from one corner applied at the other is wrong by up to 127 ps.
 
-Each stand-alone file is checked against its mode file on the final layout. Timed without common path pessimism removal, every port gives the same setup and hold slack with both files. With it, the mode file earns a credit that a plain number cannot carry, because its reference register shares clock tree with the register behind each output. The stand-alone file is therefore lower at some outputs and never higher. The gap is at most 31.0 ps at SS and 14.8 ps at FF (run K).
+Each stand-alone file is checked against its mode file on the final layout. Timed without common path pessimism removal, every port gives the same setup and hold slack with both files. With it, the mode file earns a credit that a plain number cannot carry, because its reference register shares clock tree with the register behind each output. The stand-alone file is therefore lower at some outputs and never higher. The gap is at most 24.6 ps at SS and 14.8 ps at FF (run M).
 
 Timing models
 -------------
@@ -144,12 +144,12 @@ The models leave out the following:
 - 37 outputs that the layout drives from constants (the upper address bits among them), which have no arc;
 - the crossing bounds inside the block, which stay with the block.
 
-Read into a one-instance top with the stand-alone SDC, the models give setup slacks at SS from 6.8 ps below to 69.1 ps above the layout's, the upper end at ``rst_core_n``, and hold slacks at FF from 0.4 ps below to 6.5 ps above (run K).
+Read into a one-instance top with the stand-alone SDC, the models give setup slacks at SS from 5.4 ps below to 68.6 ps above the layout's, the upper end at ``rst_core_n``, and hold slacks at FF from 0.4 ps below to 6.0 ps above (run M).
 
 Power
 -----
 
-The block takes VDD and VSS on M7 straps, 0.544 um wide in pairs every 5.4 um, with M6 below them. The straps are its supply pins. The drop of 1.86% on VDD and 2.29% on VSS (run G) assumes the chip's bumps on a 50 um grid a rail, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um from the block's origin and VSS half a pitch away in both directions, each on a 20 um pad, pads that overhang the block included. A block placed at another offset to the bump grid must have its drop checked again. The drop limit of 2.5% a rail is the block's own, so a chip that adds its own drop above the block must share the limit between the levels. Each 128x64 and 256x64 macro is counted at 1.5 mW and the 256x128 one at 3 mW, 49.5 mW for the 32 macros, in place of the energy tables of their typical views.
+The block takes VDD and VSS on M7 straps, 0.544 um wide in pairs every 5.4 um, with M6 below them. The straps are its supply pins. The drop of 2.00% on VDD and 2.42% on VSS (run M, an estimate, since the macros' power is the specified figure) assumes the chip's bumps on a 50 um grid a rail, with VDD pads centred at (12.5 + 50 i, 12.5 + 50 j) um from the block's origin and VSS half a pitch away in both directions, each on a 20 um pad, pads that overhang the block included. A block placed at another offset to the bump grid must have its drop checked again. The drop limit of 2.5% a rail is the block's own, so a chip that adds its own drop above the block must share the limit between the levels. Each 128x64 and 256x64 macro is counted at 1.5 mW and the 256x128 one at 3 mW, 49.5 mW for the 32 macros, in place of the energy tables of their typical views.
 
 Scan
 ----
@@ -181,8 +181,8 @@ Every SDFH flop stores the complement of its scan input, so a chain of odd lengt
 Open items
 ----------
 
-- The figures above are from run G. They will be replaced by those of the closing run.
+- The figures above are from run M, the closing run, at commit "Centre the macro clock buffers on their channel's strap pair".
 - Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
-- The stand-alone SDC lacks the clock path credit of the mode files, up to 31.0 ps at SS, on the pessimistic side.
+- The stand-alone SDC lacks the clock path credit of the mode files, up to 24.6 ps at SS, on the pessimistic side.
 - The timing models hold no reset bound and no shift mode.
-- signoff/pending lists two items, both on the mutant draws, none on the layout.
+- signoff/pending lists three items: the lane kept out of the mutant draw (a tool limit), the second mutant draw at 25 of 30 against its bar of 26, and hold buffers beyond the need on the AXI4 input ports, whose setup is still met (+43.0 ps at SS on the worst of them, run M).

@@ -1,27 +1,29 @@
 Hand-off views
 ==============
 
-The hand-off views of release 1.0 were built by ``make handoff`` (four threads) in the clean clone of the closing run K, from its final layout, in 83 s for the views and about 45 s for the read-back, and every check passed. The scripts were first developed on a copy of run G's results folder (``make handoff HANDOFF_RESULTS=COPY``), and the sections below keep the figures of that development where they say run G.
+The hand-off views of release 1.0 were built by ``make handoff`` (four threads) in the clean clone of the closing run M, at commit "Centre the macro clock buffers on their channel's strap pair", from its final layout, in 100 s for the views and about a minute for the read-back, and every check passed (runs/signoff/run_m_handoff.log). The same scripts passed on run K's layout before. They were first developed on a copy of run G's results folder (``make handoff HANDOFF_RESULTS=COPY``), and the sections below keep the figures of that development where they say run G.
 
 Closing run
 -----------
 
 .. code-block:: text
 
-   handoff: clk_core at slow, u_merge.g_gearbox[1].u_gearbox.data[0][101]$_DFFE_PP_/CLK early 286.875 ps, late 338.541 ps
-   handoff: clk_core at fast, g_lane[1].u_lane.fold_row_data[95]$_DFFE_PP_/CLK early 181.382 ps, late 211.647 ps
+   handoff: clk_core at slow, g_lane[0].u_lane.bank_data[1][83]$_DFFE_PP_/CLK early 285.002 ps, late 338.221 ps
+   handoff: clk_core at fast, g_lane[0].u_lane.bank_data[1][72]$_DFFE_PP_/CLK early 180.385 ps, late 210.700 ps
    PASS func:slow: 3938 port slacks equal without the clock path credit
-   PASS func:slow: no port slack higher with the stand-alone file; 2680 lower by the credit, at most 31.034 ps setup and 31.034 ps hold
-   PASS func:fast: no port slack higher with the stand-alone file; 2681 lower by the credit, at most 14.833 ps setup and 14.833 ps hold
+   PASS func:slow: no port slack higher with the stand-alone file; 2680 lower by the credit, at most 24.625 ps setup and 24.626 ps hold
+   PASS func:fast: no port slack higher with the stand-alone file; 2681 lower by the credit, at most 14.776 ps setup and 14.776 ps hold
    PASS shift:slow: 3936 port slacks equal without the clock path credit
    PASS pins_slow: 2007 ports in the netlist, 2007 signal pins from the abstract, 2007 pins from vtx_slow.lib
    PASS check_setup_fast: with vtx_func_fast.sdc the same findings as on the layout (2 input ports missing set_input_delay., 37 unconstrained endpoints.; ...)
    PASS lef_VDD: USE POWER, 71 shapes on M7, covering the layout's 71 pin shapes
    PASS lef_notch: notch (232.632, 96.93) to (387.72, 193.86) um open on every layer
    PASS gds_layers_present: 31 layers with shapes, none of M8, M9, V7, V8
-   model_slow: setup slack through the model minus the layout's, over 1968 ports: -6.8 ps (m_axi_rdata[456]) to +69.1 ps (rst_core_n)
-   model_fast: hold slack through the model minus the layout's, over 1966 ports: -0.4 ps (m_axi_araddr[7]) to +6.5 ps (m_axi_rdata[456])
+   model_slow: setup slack through the model minus the layout's, over 1968 ports: -5.4 ps (m_axi_rdata[369]) to +68.6 ps (rst_core_n)
+   model_fast: hold slack through the model minus the layout's, over 1966 ports: -0.4 ps (scan_out[0]) to +6.0 ps (m_axi_rdata[465])
    PASS handoff_files: 0 failed
+
+Run K's layout gave a credit of up to 31.0 ps at SS and 14.8 ps at FF, and model differences of -6.8 to +69.1 ps at SS and -0.4 to +6.5 ps at FF.
 
 The record does not name the two input ports that ``check_setup`` finds without an input delay. It finds the same two on the layout with the same file.
 
@@ -79,7 +81,7 @@ Read-back
    PASS pins_slow: 2007 ports in the netlist, 2007 signal pins from the abstract, 2007 pins from vtx_slow.lib
    PASS supplies_slow: VDD POWER on M7, VSS GROUND on M7
    PASS check_setup_slow: with vtx_func_slow.sdc the same findings as on the layout (2 input ports missing set_input_delay., 37 unconstrained endpoints.; ...)
-   PASS path_slow_m_axi_rvalid: setup slack through m_axi_rvalid 53.404892 ps
+   PASS path_slow_m_axi_rvalid: setup slack through m_axi_rvalid 59.160011 ps
    PASS lef_pin_shapes: every pin has the layout's layer, shape and direction
    PASS lef_notch: notch (232.632, 96.93) to (387.72, 193.86) um open on every layer
    PASS lef_pin_access: every signal pin open on its layer and reachable from the outline's edge
@@ -93,7 +95,7 @@ What was read, and with what:
 - KLayout read the GDS: one top cell ``vtx``, its bounding box equal to the outline, 31 layers with shapes, nothing on M8, M9, V7 or V8 (the project's GDS layer check, on the copy) and nothing inside the notch but the outline rectangle (235/0) and the placement blockage marker (26/0).
 - A script compared the abstract with the layout's DEF: size, every pin's layer, shape and direction, 71 strap shapes a supply covering the layout's supply pins, obstructions on M1 to M7 and V0 to V6, none in the notch, and a free path from every signal pin to the edge. It also compared the technology LEF with the kit's and found only whole blocks removed.
 
-``check_setup`` through the models finds what the layout finds with the same file, plus two kinds of unconstrained endpoint. The first is 37 outputs that the layout drives from constants. The second is the reset pins, whose only bound is a maximum delay without a clock, which a model cannot hold. The check accepts these two because the layout shows the same ports without slack and without input delay. Port slacks through the models, against the layout's with the same file, were 10.1 ps lower to 0.4 ps higher at SS setup and 0.6 ps lower to 8.5 ps higher at FF hold, except at the reset pins (171.6 and 70.8 ps higher at SS). These are figures and not a check.
+``check_setup`` through the models finds what the layout finds with the same file, plus two kinds of unconstrained endpoint. The first is 37 outputs that the layout drives from constants. The second is the reset pins, whose only bound is a maximum delay without a clock, which a model cannot hold. The check accepts these two because the layout shows the same ports without slack and without input delay. On run G, port slacks through the models, against the layout's with the same file, were 10.1 ps lower to 0.4 ps higher at SS setup and 0.6 ps lower to 8.5 ps higher at FF hold, except at the reset pins (171.6 and 70.8 ps higher at SS). These are figures and not a check.
 
 Not read:
 
