@@ -11,4 +11,5 @@ vtx
    floorplan
    testbench
    integration
+   release_1.0
    design_review
