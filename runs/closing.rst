@@ -15,7 +15,7 @@ The worst VSS point was a BUFx12f that drives SRAM clock pins, placed 2 um off t
 Run M
 -----
 
-Run M is ``make signoff NUM_CORES=8`` from a clean clone at commit "Centre the macro clock buffers on their channel's strap pair", with ``build/`` linked to a new empty folder. It took 89 minutes: 6 minutes of flow to the final layout, 77 minutes of sign-off and about 5 minutes of own checks, and ``make`` ended with exit 0 (runs/signoff/run_m_whole.log).
+Run M is ``make signoff NUM_CORES=8`` from a clean clone at commit "Centre the macro clock buffers on their channel's strap pair", with ``build/`` linked to a new empty folder. It took 89 minutes: 6 minutes of flow to the final layout, 77 minutes of sign-off and about 5 minutes of own checks, and ``make`` ended with exit 0 (runs/signoff/run_m_whole.log). A first start of the same run on another machine ended with that machine, before any verdict, and is not counted.
 
 .. code-block:: text
 
