@@ -138,5 +138,5 @@ What failed or did not run
 - Sign-off's RTL check left 354 of 110,827 compare points, all in the lanes' checksum arithmetic, to 20,000 random cycles. The project's equivalence proof of the final netlist covers them.
 - Equivalence and the RTL check compare with ``scan_en`` at 0, and the crossings check does not search shift mode. Scan shift is covered by the project's scan shift run.
 - Power has no glitch component, and the SRAMs' power and timing rest on their typical views and the specified macro power, so power, IR drop and the paths through the SRAMs are estimates.
-- The lane stays out of the mutant draw (``mutants-lane``), and the second draw (``--seed 2``) was not part of this run. Both stay open in signoff/pending, with ``port-hold-buffers``.
+- The lane stays out of the mutant draw (``mutants-lane``), and the second draw (``--seed 2``) was not part of this run. It ran afterwards on the same clone with ``--only mutants --seed 2`` and caught 25 of 30, under its bar of 26, and 17 of 20 in control logic (runs/signoff/seed2_run_m.log). Both stay open in signoff/pending, with ``port-hold-buffers``.
 - ``signoff run --release`` was not run.

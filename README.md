@@ -30,7 +30,7 @@ Every figure below is from run M at that commit unless the row says otherwise. L
 | Macro count | 38 in the plan | 32 at three lanes (Sizing) | `make check-floorplan` |
 | Placed cells | about 78,000 (ceiling 156,000) | 152,343 final, 122,634 synthesized without buffers and ties | sign-off `placement`, `size` |
 | Coverage | >= 90% of lines and branches | 99.91%, 99.91% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the second draw (seed 2) 25 of 30 and 17 of 20, listed | sign-off `mutants`; seed 2 from commit "Catch three more mutants of the second draw with index-page, shadow-register and post-reset checks" |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the second draw (seed 2) 25 of 30 and 17 of 20, listed | sign-off `mutants`; seed 2 by `--only mutants --seed 2` at the closing commit (runs/signoff/seed2_run_m.log) |
 | DRC, LVS, router | 0 | 0 (DRC on 156 of 780 windows, as sign-off draws them) | sign-off `drc`, `lvs`, `routing` |
 | Equivalence, final netlist against RTL | proved | proved in 33 s, with the checker's default treatment of unknowns | `make equiv` |
 | Four-state run after reset | no unknown control output | 19 of 19 known | `make xprop` |
