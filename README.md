@@ -49,4 +49,4 @@ Placed cells are about twice the plan's 78,000 and the macro count is 32 against
 
 **RTL freeze** is at commit "Count every read error and run a second flush for a request made during one". From there an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Test command: `make test` (CI). It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed routing, the ECO and the final layout, slack in both modes and corners, the equivalence proof, early sign-off on the placed layout, and the floorplan, scan shift, four-state, GDS layer and strap checks. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the layout and runs the whole sign-off and the project's own checks (about 90 minutes at eight threads), and `make handoff` writes the hand-off views. Documents are in doc/ (doc/release_1.0.rst for this release, doc/integration.rst for chip integration), run records in runs/.
+Test command: `make test` (CI). From a clean clone at commit "Give the hand-off notes the figures of run M's layout" it passed all nine steps in 21 minutes at eight threads. It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed routing, the ECO and the final layout, slack in both modes and corners, the equivalence proof, early sign-off on the placed layout, and the floorplan, scan shift, four-state, GDS layer and strap checks. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the layout and runs the whole sign-off and the project's own checks (about 90 minutes at eight threads), and `make handoff` writes the hand-off views. Documents are in doc/ (doc/release_1.0.rst for this release, doc/integration.rst for chip integration), run records in runs/.
