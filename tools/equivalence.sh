@@ -52,7 +52,8 @@ done
 # port leaves both designs. The macro models are for simulation only.
 mapfile -t design < <(python3 - <<'PYTHON'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))
 print(design["top"])
 print(" ".join(name for name in design["files"] if not name.startswith("rtl/macros/")))
 for folder in design.get("inc") or []:
@@ -64,7 +65,7 @@ for define in defines:
     print(f"-D\n{define}")
 PYTHON
 )
-[ ${#design[@]} -ge 2 ] || fail "can't read design.json"
+[ ${#design[@]} -ge 2 ] || fail "can't read ${DESIGN_JSON:-design.json}"
 top=${design[0]}
 read -r -a sources <<< "${design[1]}"
 options=("${design[@]:2}")

@@ -1,8 +1,9 @@
 # SYNTHESIS
-# gatesyn reads design.json from the project's root and writes 1_2_yosys.v
-# and 1_2_yosys.sdc into the folder that it is given.
-SYNTHESIS = gatesyn tools/synth.tcl
-SYNTHESIS_INPUTS = design.json $(shell find rtl -type f 2>/dev/null | sort) \
+# gatesyn reads the design's description (DESIGN_JSON, from the project's
+# root) and writes 1_2_yosys.v and 1_2_yosys.sdc into the folder that it is
+# given.
+SYNTHESIS = DESIGN_JSON=$(DESIGN_JSON) gatesyn tools/synth.tcl
+SYNTHESIS_INPUTS = $(DESIGN_JSON) $(shell find rtl $(DESIGN_INCLUDE) -type f 2>/dev/null | sort) \
 	tools/synth.tcl constraints/vtx_func.sdc
 
 # PLACE AND ROUTE

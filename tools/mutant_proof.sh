@@ -56,7 +56,7 @@ for wrapper in rtl/vtx_sram_*.sv; do
 done
 for side in original mutant; do
   cat > "$work/$side.ys" <<EOF
-read_slang $project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ') $inputs/$side/$target $environment --top $top ${boxes[*]}
+read_slang -I $project/config/vtx $project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ') $inputs/$side/$target $environment --top $top ${boxes[*]}
 hierarchy -top $top
 select =A:blackbox
 write_verilog -noattr -blackboxes -selected $inputs/boxes.v

@@ -37,7 +37,9 @@ proc json_value {tokens index_name} {
     }
 }
 
-set channel [open design.json]
+# DESIGN_JSON names another design's description, design.json by default.
+set design_file [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set channel [open $design_file]
 set tokens [regexp -all -inline {"[^"]*"|[-+.0-9eE]+|true|false|null|[][{}:,]} [read $channel]]
 close $channel
 set index 0
