@@ -1,13 +1,27 @@
+# DESIGN
+# vtx is the released design at three lanes, vtx4 the derivative at four. Each
+# has its own description, lane count (config/DESIGN), flow settings
+# (flow/DESIGN.mk), sign-off configuration and build folder.
+DESIGN ?= vtx
+DESIGN_JSON = $(if $(filter vtx,$(DESIGN)),design.json,designs/$(DESIGN).json)
+DESIGN_INCLUDE = config/$(DESIGN)
+DESIGN_SETTINGS = flow/$(DESIGN).mk
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+export DESIGN_JSON
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error no design $(DESIGN): $(DESIGN_JSON) is missing)
+endif
+
 include tools/flow.mk
 
-BUILD ?= build/vtx
+BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= build/platform/asap7_7lm
 NUM_CORES ?= 8
 export NUM_CORES
 
-RESULTS = $(BUILD)/results/asap7/vtx/base
+RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_SETTINGS) \
 	WORK_HOME=$(abspath $(BUILD)) \
 	PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -22,7 +36,7 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The Makefile itself is left out, so that adding a target redoes no stage.
-FLOW_SETTINGS = tools/flow.mk flow/config.mk
+FLOW_SETTINGS = tools/flow.mk flow/common.mk $(DESIGN_SETTINGS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_SETTINGS) \
 	flow/floorplan.tcl flow/notch.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan/swap.tcl \
 	$(addprefix $(PLATFORM_DIR)/,$(PLATFORM_FILES))
@@ -95,7 +109,7 @@ cts: place
 # The router leaves its last violations in 5_route_drc.rpt, which must be
 # there and empty. The routed layout leaves as DEF with a picture, as the
 # placed one does.
-REPORTS = $(BUILD)/reports/asap7/vtx/base
+REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
 	flow/pre_global_route.tcl flow/write_def.tcl flow/route_picture.tcl
 
@@ -129,7 +143,7 @@ eco: route
 		for step in 5_4_eco_hold 5_5_eco_setup; do \
 			[ -e $(REPORTS)/$${step}_drc.rpt ] && [ ! -s $(REPORTS)/$${step}_drc.rpt ] || \
 			{ echo "eco: the router left violations in $(REPORTS)/$${step}_drc.rpt"; exit 1; }; \
-			grep '^eco:' $(BUILD)/logs/asap7/vtx/base/$$step.log; \
+			grep '^eco:' $(BUILD)/logs/asap7/$(DESIGN)/base/$$step.log; \
 		done && \
 		cp $(RESULTS)/5_5_eco_setup.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_5_eco_setup.sdc $(RESULTS)/5_route.sdc && \
@@ -243,20 +257,20 @@ slack: final
 		mv $(SLACK)/slack.tmp $(SLACK)/slack.txt)
 	@cat $(SLACK)/slack.txt
 	@awk '($$2 == "slow" && $$3 == "setup") || ($$2 == "fast" && $$3 == "hold")' $(SLACK)/slack.txt | \
-	awk -v listed=$$(grep -c '^vtx:slack' signoff/pending) \
+	awk -v listed=$$(grep -c '^$(DESIGN):slack' signoff/pending) \
 		'$$4 < 0 { negative++; print "slack: " $$1 " " $$2 " " $$3 " misses by " (-$$4) " ps" } \
 		END { if (negative && !listed) { print "slack: negative and not listed in signoff/pending"; exit 1 } }'
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.
 early: place signoff-views
-	signoff run signoff/vtx.toml --early $(BUILD)/placed.def --out $(BUILD)/signoff-early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff-early -j $(NUM_CORES)
 
 # FLOORPLAN CHECKS
 # The floorplan, placed and final layouts are each read from DEF. The final
 # one is checked once the flow has made it.
-CHECK_LANES = $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/vtx_pkg.sv)
-CHECK = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_LANES=$(CHECK_LANES) \
+CHECK_LANES = $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' $(DESIGN_INCLUDE)/vtx_config.svh)
+CHECK = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/common.mk CHECK_LANES=$(CHECK_LANES) \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # timed NAME COMMAND runs a check, prints its time and keeps its exit status.
@@ -325,7 +339,7 @@ OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
 
 signoff: final signoff-views
 	@status=0; \
-	signoff run signoff/vtx.toml -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) --record || status=1; \
 	for step in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
@@ -359,7 +373,7 @@ signoff-views:
 		$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 signoff-ci: signoff-views
-	signoff run signoff/vtx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(NUM_CORES)
 
 test:
 	@passed=0; failed=0; \

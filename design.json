@@ -23,7 +23,9 @@
     "rtl/vtx_wrpath.sv",
     "rtl/vtx.sv"
   ],
-  "inc": [],
+  "inc": [
+    "config/vtx"
+  ],
   "clocks": [
     {
       "port": "clk_core",
@@ -90,7 +92,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/vtx.mk",
     "sdc": [
       "constraints/vtx_func.sdc",
       "constraints/vtx_shift.sdc"

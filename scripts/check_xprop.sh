@@ -15,7 +15,7 @@ work=$(cd "$work" && pwd)
 list=$work/files.f
 
 # FILE LIST
-# The RTL comes from design.json once it exists. A netlist takes the kit's
+# The RTL comes from the design's description (DESIGN_JSON) once it exists. A netlist takes the kit's
 # cell models and the project's macro models in place of the RTL.
 if [ -n "$netlist" ]; then
   if [ ! -f "$netlist" ]; then
@@ -28,11 +28,11 @@ if [ -n "$netlist" ]; then
     ls "$project"/rtl/macros/*.v
     echo "$work/cells.v"
   } > "$list"
-elif [ -f "$source_root/design.json" ]; then
-  python3 - "$source_root" > "$list" <<'EOF' || { echo "FAIL xprop_rtl: can't read design.json"; exit 1; }
+elif [ -f "$source_root/${DESIGN_JSON:-design.json}" ]; then
+  python3 - "$source_root" "${DESIGN_JSON:-design.json}" > "$list" <<'EOF' || { echo "FAIL xprop_rtl: can't read ${DESIGN_JSON:-design.json}"; exit 1; }
 import json, os, sys
 root = os.path.abspath(sys.argv[1])
-design = json.load(open(os.path.join(root, "design.json")))
+design = json.load(open(os.path.join(root, sys.argv[2])))
 for folder in design.get("inc") or []:
     print(f"+incdir+{os.path.join(root, folder)}")
 for define in design.get("defines") or []:
@@ -44,6 +44,7 @@ for name in files + [macro for macro in macros if macro not in files]:
 EOF
 else
   {
+    echo "+incdir+$(readlink -f "$source_root/config/vtx")"
     readlink -f "$source_root/rtl/vtx_pkg.sv"
     ls "$(readlink -f "$source_root")"/rtl/*.sv | grep -v '/vtx_pkg\.sv$'
     ls "$(readlink -f "$source_root")"/rtl/macros/*.v

@@ -8,7 +8,7 @@ def=${FAULT_DEF:-build/vtx/placed.def}
 platform=build/platform/asap7_7lm/lef
 lefs=${CHECK_LEFS:-$platform/asap7_tech_1x_201209.lef $(ls $platform/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef) \
   $(ls $platform/{fakeregfile_128x64,fakeram_256x64,fakeram_256x128,fakeram7_128x64}.lef)}
-lanes=$(sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/vtx_pkg.sv)
+lanes=$(sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' config/vtx/vtx_config.svh)
 need_file "$def"
 
 # The first staging macro is turned by 180 degrees in place.
@@ -36,7 +36,7 @@ grep -q '^turned ' "$work/damage.log" || fault_fail "no staging macro to turn in
 need_file "$work/damaged.def"
 
 check() {
-  CHECK_LEFS="$lefs" CHECK_DEF=$1 CHECK_STAGE=placed CHECK_CONFIG=flow/config.mk CHECK_LANES=$lanes \
+  CHECK_LEFS="$lefs" CHECK_DEF=$1 CHECK_STAGE=placed CHECK_CONFIG=flow/common.mk CHECK_LANES=$lanes \
     openroad -exit -no_init scripts/check_floorplan.tcl
 }
 check "$def" > "$work/clean.log" 2>&1

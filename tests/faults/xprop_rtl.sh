@@ -7,7 +7,7 @@ fault_workspace
 # An output left undriven by the top must read as unknown.
 need_file rtl/vtx.sv
 mkdir -p "$work/copy"
-cp -r rtl "$work/copy/"
+cp -r rtl config "$work/copy/"
 [ ! -f design.json ] || cp design.json "$work/copy/"
 sed -i '/^\s*assign tx_axis_tvalid\b/d' "$work/copy/rtl/vtx.sv"
 cmp -s rtl/vtx.sv "$work/copy/rtl/vtx.sv" && fault_fail "no assign of tx_axis_tvalid to remove in rtl/vtx.sv"

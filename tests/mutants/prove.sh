@@ -53,10 +53,10 @@ done
 sources="$project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ')"
 
 cat > "$work/miter.ys" <<EOF
-read_slang $sources $work/original/$target $environment --top $top $boxes
+read_slang -I $project/config/vtx $sources $work/original/$target $environment --top $top $boxes
 rename $top gold
 design -stash original
-read_slang $sources $work/mutant/$target $environment --top $top $boxes
+read_slang -I $project/config/vtx $sources $work/mutant/$target $environment --top $top $boxes
 rename $top gate
 design -copy-from original gold
 proc

@@ -40,7 +40,7 @@ timeout $seconds
 abc pdr
 
 [script]
-read_slang $sources $checker --top $name $boxes
+read_slang -I $project/config/vtx $sources $checker --top $name $boxes
 hierarchy -top $name
 proc
 memory -nomap

@@ -64,7 +64,7 @@ boxes=""
 for wrapper in rtl/vtx_sram_*.sv; do
   boxes="$boxes --blackboxed-module $(basename "$wrapper" .sv)"
 done
-yosys -q -l "$work/ports.log" -p "read_slang $project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ') $work/original/$target $environment --top $top $boxes; hierarchy -top $top; write_json $work/ports.json" > /dev/null 2>&1 \
+yosys -q -l "$work/ports.log" -p "read_slang -I $project/config/vtx $project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ') $work/original/$target $environment --top $top $boxes; hierarchy -top $top; write_json $work/ports.json" > /dev/null 2>&1 \
   || fail "can't read the original design, see $work/ports.log"
 python3 "$project/tests/mutants/write_miter.py" "$work/ports.json" "$top" "${top}_mutant" "$invariants" > "$work/miter.sv" \
   || fail "can't write the miter"
@@ -72,7 +72,7 @@ python3 "$project/tests/mutants/write_miter.py" "$work/ports.json" "$top" "${top
 # Every register starts at zero, as in the mutants check's own proofs, and
 # the reset input stays free.
 cat > "$work/miter.ys" <<EOF
-read_slang $project/rtl/vtx_pkg.sv $work/original/$target $work/mutant/$target $environment $mutant_environment $work/miter.sv --top vtx_mutant_miter
+read_slang -I $project/config/vtx $project/rtl/vtx_pkg.sv $work/original/$target $work/mutant/$target $environment $mutant_environment $work/miter.sv --top vtx_mutant_miter
 hierarchy -top vtx_mutant_miter
 proc
 memory -nomap

@@ -49,7 +49,7 @@ boxes=""
 for wrapper in rtl/vtx_sram_*.sv; do
   boxes="$boxes --blackboxed-module $(basename "$wrapper" .sv)"
 done
-yosys -q -l "$work/merge.log" -p "read_slang $project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ') $work/original/$target $work/mutant/$target $invariants --top $module --top ${module}_mutant --top vtx_mutant_invariants $boxes; proc; memory -nomap -nordff; memory_map; opt_clean; equiv_make -blacklist $work/apart.txt $module ${module}_mutant vtx_mutant_merged; write_json $work/merged.json" > /dev/null 2>&1 \
+yosys -q -l "$work/merge.log" -p "read_slang -I $project/config/vtx $project/rtl/vtx_pkg.sv $(ls "$project"/rtl/vtx_sram_*.sv "$project"/rtl/macros/*.v | tr '\n' ' ') $work/original/$target $work/mutant/$target $invariants --top $module --top ${module}_mutant --top vtx_mutant_invariants $boxes; proc; memory -nomap -nordff; memory_map; opt_clean; equiv_make -blacklist $work/apart.txt $module ${module}_mutant vtx_mutant_merged; write_json $work/merged.json" > /dev/null 2>&1 \
   || fail "can't merge the two sides, see $work/merge.log"
 python3 "$project/tests/mutants/merge_sides.py" "$work/merged.json" vtx_mutant_merged "$work/checked.json" > "$work/merge_sides.log" 2>&1 \
   || fail "can't turn the merge into assertions, see $work/merge_sides.log"

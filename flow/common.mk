@@ -2,12 +2,13 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR := $(PROJECT)/flow
 
 # DESIGN
+# Every design builds the top module vtx. DESIGN_NICKNAME names its build and
+# results folders.
 export DESIGN_NAME = vtx
-export DESIGN_NICKNAME = vtx
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT)/build/platform/asap7_7lm
-export WORK_HOME ?= $(PROJECT)/build/vtx
-export NUM_CORES = 8
+export WORK_HOME ?= $(PROJECT)/build/$(DESIGN_NICKNAME)
+export NUM_CORES ?= 8
 
 # Synthesis runs before the flow and leaves its netlist and SDC where the
 # flow's own synthesis would.
@@ -43,7 +44,6 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/notch.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan/swap.tcl
 export STARTING_UTILIZATION = 62
-export DIE_WIDTH = 387.72
 export CORE_MARGIN = 2.16
 export NOTCH_MARGIN = 1.08
 export MACRO_CHANNEL = 8.0
