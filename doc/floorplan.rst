@@ -175,3 +175,117 @@ Routing and ECO
 Signals and the clock route on M2 to M7. Global routing keeps more of M2 and M3 free for the detailed router's pin access (adjustments of 0.45 and 0.35, 0.20 above), repairs timing and antennas, and detailed routing must end with no violation. Hold is repaired to a margin of 10 ps after the tree and at global routing, and the ECO repairs setup to a margin of 5 ps.
 
 An ECO stage then works on the routed database with parasitics extracted from its wires. It repairs hold with the fast corner alone and setup with the slow corner alone, each in a session of its own, because the ports' reference register for the port budgets is picked from the corners loaded. Cells that were there before are locked during legalization, and only the nets of added, resized or moved cells are routed again. The router must again end with no violation. The final stage fills the rows, writes the netlist, DEF and SPEF, and merges the GDS from the seven-layer views. ``make slack`` times the final layout in both modes at both corners, one session each.
+
+Four lanes
+----------
+
+The four-lane derivative ``vtx4`` is the same RTL with ``LANES`` = 4 and 38 macros. It uses the scripts above unchanged, because they take the lane count from the netlist. Only its outline differs (``flow/vtx4.mk``).
+
+Outline
+~~~~~~~
+
+The first four-lane synthesis gives 140,179 cells. Counted at their scan twins' size they take 24,706 um2, and the 38 macros take 16,091 um2. At 62% the L-shaped core needs 65,824 um2, which gives W = 411.95 um and, rounded up to 1.08 um, W = 412.56 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Lanes
+     - Macros
+     - W x H (um)
+     - Die (um2)
+     - L-shaped core (um2)
+     - Starting utilization
+   * - ``vtx``
+     - 3
+     - 32
+     - 387.72 x 193.86
+     - 75,163
+     - 58,177
+     - 61.8%
+   * - ``vtx4``
+     - 4
+     - 38
+     - 412.56 x 206.28
+     - 85,103
+     - 66,002
+     - 61.8%
+
+The macro groups need at most 332.6 um (see Outline), so the utilization sets the width. The south row now holds six lane pairs and the first context pair, 2.16 + 6 x 24.72 + 41.44 + 6 x 0.216 + 1.08 + 2 = 196.1 um against 0.6 W = 247.5 um, which leaves a 51 um corridor beside the notch corner.
+
+Macros
+~~~~~~
+
+The lanes stand as the plan puts them. Lanes 0 and 1 line the north edge of the upper leg from the west edge, and lanes 2 and 3 the south edge of the lower left, each lane three pairs of 25.06 um. Both rows end at x = 152.4 um. The other 14 macros stand as in ``vtx``.
+
+We kept the rows of two lanes on each leg, because read data must reach every staging macro from the notch corner, and the two rows then sit at equal distances from it. Four lanes in one row along the north edge would need 300.7 um, more than the upper leg's 247.5 um. With lanes 0 and 1 in the upper leg and lanes 2 and 3 in the lower left, the merge on the west edge is equally far from both rows, and each lane's logic lies between its own macros and the middle band.
+
+Read-data fan-out
+~~~~~~~~~~~~~~~~~
+
+Read data enters at the R pins on the notch's vertical edge, from the corner (247.5, 103.1) up. The R port registers, the tag lookup, the byte rotator and the skid buffer of the read path stand at that corner. The skid's head beat goes unregistered to every lane, and each lane registers it on arrival. The lane then registers the staging address, data and mask again before the macro pins. Two register stages therefore cover the path from the corner to a staging macro. The distances to the pin channels, along the axes, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank pair
+     - Channel centre (um)
+     - From the notch corner (um)
+   * - lane 0 and lane 2, bank 0
+     - x = 14.7
+     - 317
+   * - lane 0 and lane 2, bank 2
+     - x = 64.8
+     - 267
+   * - lane 1 and lane 3, bank 0
+     - x = 89.9
+     - 242
+   * - lane 1 and lane 3, bank 2
+     - x = 140.0
+     - 192
+
+In ``vtx`` the farthest channel lies 296 um from the corner, so the longest fan-out grows by 21 um, 7%. The lane's arrival register takes the first stage and is placed by timing between the corner and its lane, and the staging registers take the second, next to their macros. We budget buffered wire on M4 to M6 at 0.25 ps a micron at SS (estimate), so 317 um costs about 80 ps across the two stages. The first stage also carries the fan-out of 512 bits to four lanes, which we budget at 120 ps of buffering, and the lane's arrival multiplexer. Both stages then stay within the 714 ps cycle with the macro's setup and the 21 ps of uncertainty, so no stage is added for the distance. The first route measures these figures (Runs, four-lane runs).
+
+Merge
+~~~~~
+
+The merge stands along the west edge with the ``tx_axis`` pins, in the middle band between the two lane rows, and takes one 16-byte row a cycle from each lane. A lane's read side lies between its macros and the middle band, so its rows travel at most the row's length, 152 um, plus half the band to the merge. The merge's gearboxes hold two 64-byte words a lane, and its grant and output registers stand at the west pins. With four lanes the merge can send up to 63 bytes a cycle for 1,024-byte frames against 64 at the port, so the stream register is busy nearly every cycle, but its logic per word is the same as at three lanes.
+
+Pins
+~~~~
+
+The pins keep their edges, order and layers (see Pins). Every edge is longer at four lanes, and the pin count does not change, since ``tx_axis_tid`` stays three bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Edge length at vtx4 (um)
+     - Stretch used on one layer (um)
+   * - notch, vertical
+     - 607
+     - 103.1
+     - 19.4 on M6 (304 pins at 0.064 um)
+   * - notch, horizontal
+     - 673
+     - 165.0
+     - 16.2 on M5 (337 pins at 0.048 um)
+   * - west, between the lane rows
+     - 583
+     - 126.1 free
+     - 18.7 on M6 (292 pins at 0.064 um)
+   * - south, under the queue context
+     - 144
+     - 41.4 under the context pairs, 51 in the corridor
+     - 3.5 on M7
+
+Power
+~~~~~
+
+The grid and the bump pattern are those of ``vtx``. The six more staging macros add 9 mW, which brings the macros to 58.5 mW. Scaling the cells of run M by the cell count gives about 93 mW of cells, so the block draws about 152 mW on a 66,002 um2 core, 2.3 W/mm2 (estimate), against 2.26 W/mm2 for ``vtx``. The worst points of ``vtx`` lay next to the staging macros' clock buffers in the south-west corner, where the nearest VSS pad, centred at (37.5, 37.5) um, is about 21 um away. That corner is the same in ``vtx4``, because the die and the bump grid share their origin. Lane 3's pairs lie under the VSS pads at x = 87.5 and 137.5 um, and the north row now lies under the VSS pad row at y = 187.5 um, which in ``vtx`` overhung the die. We therefore expect VSS near the 2.42% of run M, within 0.1 points, and VDD near its 2.00%. The bump feed points are written again from the four-lane layout (``make ir-estimate``), since the outline moved.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` keeps the first pin of the south strip, now at about 0.46 W = 191 um, near the centroid of the L (0.43 W = 177 um). The 24 staging macros hang on the register tree like the other macros, each tapped early by its hold time, and the macro clock buffers stand on their channel's strap pair. The tree has about 41,000 sinks against 36,000 in ``vtx``.
