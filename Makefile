@@ -3,6 +3,7 @@
 # has its own description, lane count (config/DESIGN), flow settings
 # (flow/DESIGN.mk), sign-off configuration and build folder.
 DESIGN ?= vtx
+DESIGNS = vtx vtx4
 DESIGN_JSON = $(if $(filter vtx,$(DESIGN)),design.json,designs/$(DESIGN).json)
 DESIGN_INCLUDE = config/$(DESIGN)
 DESIGN_SETTINGS = flow/$(DESIGN).mk
@@ -16,7 +17,11 @@ include tools/flow.mk
 
 BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= build/platform/asap7_7lm
-NUM_CORES ?= 8
+# Each design's runs are repeated at a fixed thread count, and the two fit
+# the machine side by side.
+THREADS_vtx = 8
+THREADS_vtx4 = 7
+NUM_CORES ?= $(THREADS_$(DESIGN))
 export NUM_CORES
 
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
@@ -261,6 +266,17 @@ slack: final
 		'$$4 < 0 { negative++; print "slack: " $$1 " " $$2 " " $$3 " misses by " (-$$4) " ps" } \
 		END { if (negative && !listed) { print "slack: negative and not listed in signoff/pending"; exit 1 } }'
 
+# FAN-OUT
+# The worst setup path at SS of each hop of the read-data fan-out and of each
+# lane's path to the merge, on the final layout, with the distance it spans.
+.PHONY: fanout
+
+fanout: final
+	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_fanout.tcl RUN_LOG_NAME_STEM=7_fanout CORNERS=slow VTX_SCAN_FREE=0 \
+		FANOUT_SDC=$(CURDIR)/constraints/vtx_func.sdc FANOUT_REPORT=$(abspath $(BUILD))/fanout_paths.txt > $(BUILD)/fanout.log 2>&1 || \
+		{ tail -20 $(BUILD)/fanout.log; false; }
+	@$(PYTHON_EXE) scripts/fanout_summary.py $(BUILD)/fanout_paths.txt $(RESULTS)/6_final.def | tee $(BUILD)/fanout.txt
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.
 early: place signoff-views
@@ -271,6 +287,7 @@ early: place signoff-views
 # one is checked once the flow has made it.
 CHECK_LANES = $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' $(DESIGN_INCLUDE)/vtx_config.svh)
 CHECK = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/common.mk CHECK_LANES=$(CHECK_LANES) \
+	CHECK_SETTINGS=$(DESIGN_SETTINGS) CHECK_LIMITS=signoff/$(DESIGN).limits.toml \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # timed NAME COMMAND runs a check, prints its time and keeps its exit status.
@@ -334,12 +351,14 @@ ir-estimate: $(LAYOUT_NEEDS)
 # WHOLE SIGN-OFF
 # Every check of the sign-off command on the final layout, with its figures
 # recorded in runs/signoff.csv, then the project's own scripts. It runs
-# outside CI, and takes about two and a half hours from an empty build folder.
+# outside CI. Its run time and the peak memory of the sign-off command go to
+# signoff_memory.txt in the build folder.
 OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
 
 signoff: final signoff-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) --record || status=1; \
+	scripts/peak_memory.sh $(BUILD)/signoff_memory.txt \
+		signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) --record || status=1; \
 	for step in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
@@ -360,8 +379,12 @@ equiv: $(NETLIST_NEEDS)
 # Every step runs, whatever the one before it gave, and the last line counts
 # them. The flow goes through detailed routing and the ECO to the final
 # layout, whose slack is read in both modes at both corners and whose netlist
-# is proved equal to the RTL.
+# is proved equal to the RTL. Both designs run side by side, each at its own
+# thread count, once the platform and the sign-off views that they share are
+# made. Coverage and mutants run on vtx alone.
 TEST_STEPS = signoff-ci slack equiv early check-floorplan scan-shift xprop check-gds check-straps
+SIGNOFF_CI_CHECKS_vtx = lock,design,bench,coverage,mutants
+SIGNOFF_CI_CHECKS_vtx4 = lock,design,bench
 # Listed misses run and print, but do not stop the count.
 KNOWN_MISSES =
 
@@ -373,9 +396,11 @@ signoff-views:
 		$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 signoff-ci: signoff-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS_$(DESIGN)) --out $(BUILD)/signoff-ci -j $(NUM_CORES)
 
-test:
+.PHONY: test-design
+
+test-design:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 		start=$$(date +%s); \
@@ -384,10 +409,25 @@ test:
 		else \
 			failed=$$((failed + 1)); result=FAIL; \
 		fi; \
-		echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+		echo "test: $$result $(DESIGN) $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
 	for step in $(KNOWN_MISSES); do \
-		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step (listed miss now passes)"; else echo "MISS $$step (listed)"; fi; \
+		if $(MAKE) --no-print-directory $$step; then echo "test: PASS $(DESIGN) $$step (listed miss now passes)"; else echo "test: MISS $(DESIGN) $$step (listed)"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$(DESIGN): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Each design's output goes to its own log, printed whole once both end.
+test: platform signoff-views
+	@mkdir -p build; \
+	$(foreach design,$(DESIGNS),$(MAKE) --no-print-directory test-design DESIGN=$(design) NUM_CORES=$(THREADS_$(design)) \
+		> build/test_$(design).log 2>&1 & ) \
+	wait; \
+	for design in $(DESIGNS); do cat build/test_$$design.log; done; \
+	summary=$$(grep -h '^test: ' $(foreach design,$(DESIGNS),build/test_$(design).log)); \
+	echo "$$summary"; \
+	passed=$$(echo "$$summary" | grep -c '^test: PASS '); \
+	failed=$$(echo "$$summary" | grep -c '^test: FAIL '); \
+	expected=$$(( $(words $(TEST_STEPS)) * $(words $(DESIGNS)) )); \
+	echo "$$passed passed, $$failed failed of $$expected"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]

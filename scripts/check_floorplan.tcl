@@ -12,7 +12,7 @@ proc verdict {name ok detail} {
   }
 }
 
-foreach key {CHECK_DEF CHECK_LEFS CHECK_STAGE CHECK_CONFIG CHECK_LANES} {
+foreach key {CHECK_DEF CHECK_LEFS CHECK_STAGE CHECK_CONFIG CHECK_LANES CHECK_SETTINGS CHECK_LIMITS} {
   if {![info exists ::env($key)]} {
     puts "FAIL setup: $key is not set"
     exit 1
@@ -60,12 +60,31 @@ set ratio [expr {double($die_w) / $die_h}]
 verdict outline_ratio [expr {abs($ratio - 2.0) < 0.02}] \
   [format "%.2f x %.2f um, ratio %.3f" [expr {double($die_w) / $dbu}] [expr {double($die_h) / $dbu}] $ratio]
 
-# The outline is fixed at 387.72 x 193.86 um, and the die may take at most
-# 75,164 um2 (the specification's outline goal).
+# The outline is fixed at the design's DIE_WIDTH, and the die may take no
+# more than the outline goal of the design's limits. A design whose limits
+# carry no outline goal yet is held to its fixed width alone.
+set fixed_width ""
+set channel [open $::env(CHECK_SETTINGS)]
+regexp -line {^\s*export\s+DIE_WIDTH\s*\??=\s*([0-9.]+)\s*$} [read $channel] -> fixed_width
+close $channel
+set area_goal ""
+set channel [open $::env(CHECK_LIMITS)]
+regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} [read $channel] -> area_goal
+close $channel
 set die_area [expr {double($die_w) * $die_h / $dbu / $dbu}]
-verdict outline_fixed [expr {$die_w == round(387.72 * $dbu) && $die_h == round(193.86 * $dbu) && $die_area <= 75164.0}] \
-  [format "die %.2f x %.2f um, %.0f um2, fixed at 387.72 x 193.86 um and at most 75164 um2" \
-     [expr {double($die_w) / $dbu}] [expr {double($die_h) / $dbu}] $die_area]
+if {$fixed_width eq ""} {
+  verdict outline_fixed 0 "no DIE_WIDTH in $::env(CHECK_SETTINGS)"
+} else {
+  set fixed_height [expr {$fixed_width / 2.0}]
+  set fixed [expr {$die_w == round($fixed_width * $dbu) && $die_h == round($fixed_height * $dbu)}]
+  set detail [format "die %.2f x %.2f um, %.0f um2, fixed at %.2f x %.2f um" \
+                [expr {double($die_w) / $dbu}] [expr {double($die_h) / $dbu}] $die_area $fixed_width $fixed_height]
+  if {$area_goal eq ""} {
+    verdict outline_fixed $fixed "$detail, no outline goal in $::env(CHECK_LIMITS)"
+  } else {
+    verdict outline_fixed [expr {$fixed && $die_area <= $area_goal}] [format "%s and at most %.0f um2" $detail $area_goal]
+  }
+}
 
 set notch_x [expr {$die_x0 + round(0.6 * $die_w)}]
 set notch_y [expr {$die_y0 + round(0.5 * $die_h)}]

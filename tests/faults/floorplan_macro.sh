@@ -37,6 +37,7 @@ need_file "$work/damaged.def"
 
 check() {
   CHECK_LEFS="$lefs" CHECK_DEF=$1 CHECK_STAGE=placed CHECK_CONFIG=flow/common.mk CHECK_LANES=$lanes \
+    CHECK_SETTINGS=flow/vtx.mk CHECK_LIMITS=signoff/vtx.limits.toml \
     openroad -exit -no_init scripts/check_floorplan.tcl
 }
 check "$def" > "$work/clean.log" 2>&1

@@ -27,6 +27,7 @@ PYTHON
 
 check() {
   CHECK_LEFS="$lefs" CHECK_DEF=$1 CHECK_STAGE=floorplan CHECK_CONFIG=flow/common.mk CHECK_LANES=$lanes \
+    CHECK_SETTINGS=flow/vtx.mk CHECK_LIMITS=signoff/vtx.limits.toml \
     openroad -exit -no_init scripts/check_floorplan.tcl
 }
 check "$def" > "$work/clean.log" 2>&1
