@@ -158,6 +158,20 @@ final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
 		$(FLOW) do-finish do-gds)
 
+# FLOORPLAN PICTURE
+# Macros by group, the notch, the pin strips and the M6 and M7 straps of the
+# final layout, with no signal wires. PICTURE_DEF may name another layout,
+# such as a placed DEF or a copy of a results folder, which is drawn as it is.
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+PICTURE ?= $(BUILD)/layout.png
+PICTURE_NEEDS = $(if $(filter $(RESULTS)/6_final.def,$(PICTURE_DEF)),final,platform)
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(PICTURE_NEEDS)
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=$(PICTURE) LAYOUT_NAME=$(DESIGN) \
+		openroad -python -exit -no_init flow/floorplan_picture.py
+
 # HAND-OFF VIEWS
 # The views are written from the final layout, or from a copy of a results
 # folder named by HANDOFF_RESULTS, which is then taken as it is. That folder
