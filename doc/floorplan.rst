@@ -244,7 +244,27 @@ Read data enters at the R pins on the notch's vertical edge, from the corner (24
      - x = 140.0
      - 192
 
-In ``vtx`` the farthest channel lies 296 um from the corner, so the longest fan-out grows by 21 um, 7%. The lane's arrival register takes the first stage and is placed by timing between the corner and its lane, and the staging registers take the second, next to their macros. We budget buffered wire on M4 to M6 at 0.25 ps a micron at SS (estimate), so 317 um costs about 80 ps across the two stages. The first stage also carries the fan-out of 512 bits to four lanes, which we budget at 120 ps of buffering, and the lane's arrival multiplexer. Both stages then stay within the 714 ps cycle with the macro's setup and the 21 ps of uncertainty, so no stage is added for the distance. The first route measures these figures (Runs, four-lane runs).
+In ``vtx`` the farthest channel lies 296 um from the corner, so the longest fan-out grows by 21 um, 7%. The lane's arrival register takes the first stage and is placed by timing between the corner and its lane, and the staging registers take the second, next to their macros. We budgeted buffered wire on M4 to M6 at 0.25 ps a micron at SS (estimate), so 317 um costs about 80 ps across the two stages, and the first stage also carries the fan-out of 512 bits to four lanes and the lane's arrival multiplexer. Both stages then stay within the 714 ps cycle with the macro's setup and the 21 ps of uncertainty, so no stage is added for the distance.
+
+The first four-lane layout bears this out (``make fanout``, worst setup path of each hop at SS on the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Worst slack (ps), lanes 0 to 3
+     - Span of the worst path (um)
+   * - skid head to the lane's arrival registers
+     - 87.6, 92.1, 68.6, 84.9
+     - 31 to 153
+   * - lane registers to the lane's staging macros
+     - 50.7, 119.4, 94.0, 93.3
+     - 44 to 83
+   * - lane to the merge's gearbox
+     - 126.3, 72.2, 113.3, 115.7
+     - 11 to 69
+
+The placer puts the skid buffer about 80 um west of the corner, between the R port registers and the lanes, so the longest first hop spans 153 um and the second at most 83 um. The worst path of every hop is mostly logic, with at least 50 ps to spare.
 
 Merge
 ~~~~~

@@ -1,7 +1,7 @@
 Plan
 ====
 
-``vtx`` is the virtio-net transmit engine of the DPU network-emulation tile, one for each 400 GbE port. It takes doorbells for 256 split virtqueues, prefetches their avail-ring heads, walks each descriptor chain into a shared window and reads the frame data from host memory over a 512-bit AXI4 master. Each transmit lane reorders the read data in its staging buffer, strips the 12-byte virtio-net header, inserts the partial checksum and passes whole frames to the merge, which drives the 512-bit AXI4-Stream to the switch pipeline. For each frame the block writes a used entry for the guest, a packed-format copy into the hypervisor's shadow ring and the used index, and marks the guest pages that it wrote in a dirty bitmap. It is closed flat on ASAP7 cut to seven metal layers (M1 to M7), at 1.4 GHz, with about 78,000 placed cells. It holds 32 SRAM macros at the three lanes that we build (38 at four).
+``vtx`` is the virtio-net transmit engine of the DPU network-emulation tile, one for each 400 GbE port. It takes doorbells for 256 split virtqueues, prefetches their avail-ring heads, walks each descriptor chain into a shared window and reads the frame data from host memory over a 512-bit AXI4 master. Each transmit lane reorders the read data in its staging buffer, strips the 12-byte virtio-net header, inserts the partial checksum and passes whole frames to the merge, which drives the 512-bit AXI4-Stream to the switch pipeline. For each frame the block writes a used entry for the guest, a packed-format copy into the hypervisor's shadow ring and the used index, and marks the guest pages that it wrote in a dirty bitmap. It is closed flat on ASAP7 cut to seven metal layers (M1 to M7), at 1.4 GHz. Two designs are built from the same RTL: ``vtx`` at three lanes, with 32 SRAM macros and 152,343 cells in its final layout, and ``vtx4`` at the four lanes of the plan, with 38 macros and 174,637 cells (see Size).
 
 The behaviour at the ports and registers is specified in Interface, and the boundaries between units in Unit interfaces. This page gives the structure, the clocking, the floorplan and the budgets behind them.
 
@@ -313,9 +313,33 @@ The walk must also keep up. The host model answers a read after 64 to 256 cycles
 Size
 ----
 
-``LANES`` is 3 in ``vtx_pkg``. The plan was to count the placed cells with their hold and repair buffers after the first placement and to set ``LANES`` between 3 and 5 to come nearest 78,000 placed cells. The first syntheses already gave about 126,000 cells at four lanes, more than the 110,000 that sign-off fits on this machine, so three lanes were set from those counts (run record Sizing by the first syntheses). Counting synthesized cells alone would leave out the hold buffers on the roughly 4,700 macro inputs. The cell ceiling in the sign-off limits is twice 78,000.
+``LANES`` is set for each design in its configuration header, 3 for ``vtx`` (``config/vtx``) and 4 for ``vtx4`` (``config/vtx4``). The plan asked for about 78,000 placed cells, with a sign-off ceiling of twice that. The first syntheses gave about 126,000 cells at four lanes, more than the 110,000 that sign-off was then expected to fit on this machine, so ``vtx`` was built at three lanes (run record Sizing by the first syntheses). Both designs are now about twice the planned size:
 
-For a first estimate, the standard cells take about 10,000 um2 and the macros 16,100 um2 (from their LEF outlines), so 62% starting utilization gives an L-shaped core of about 42,000 um2 and a bounding box near 330 x 165 um. The Floorplan document derives the real outline from the first synthesis and the heights of the macro groups.
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Lanes
+     - Macros
+     - Synthesized cells
+     - Placed cells
+     - Final cells
+   * - ``vtx``
+     - 3
+     - 32
+     - 122,944
+     - 137,574
+     - 152,343
+   * - ``vtx4``
+     - 4
+     - 38
+     - 140,179
+     - 156,394
+     - 174,637
+
+Placed cells include the scan flops, taps, port buffers and the repairs after placement, and final cells also the clock tree, hold buffers and the ECO. The counts for ``vtx`` come from run M and those for ``vtx4`` from its first pass (Runs). The plan's first estimate of 10,000 um2 of standard cells compares with 33,125 um2 synthesized at three lanes and 37,504 um2 at four, of which registers are 35,195 and 40,574 cells.
+
+The Floorplan document derives each outline from the first synthesis of its design and the heights of the macro groups.
 
 Floorplan
 ---------

@@ -65,3 +65,63 @@ What is still open
 
 - 117,463 cells is 50% above the planned 78,000, and the placed count will be higher again.
 - Synthesis estimates a 128 ps miss of 714 ps. A timing run with ideal clocks and no wires found failing endpoints in the read path (worst -43 ps), lanes (-79 ps), merge (-86 ps), walk (-85 ps) and avail fetch (-42 ps), and those are being pipelined.
+
+Four lanes at the frozen RTL
+----------------------------
+
+Release 1.0 closed ``vtx`` at three lanes, and the derivative ``vtx4`` builds the same RTL at four. The rows below are the synthesis tool's counts of the frozen RTL at SS, 714 ps, with eight threads, and the floorplan check's counts of the same builds at the floorplan (after the scan swap), the placed layout and the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Lanes
+     - Macros
+     - Synthesized cells
+     - Registers
+     - Area (um2)
+     - Floorplan
+     - Placed
+     - Final
+   * - ``vtx``, run M
+     - 3
+     - 32
+     - 122,944
+     - 35,195
+     - 33,125
+     - 123,308
+     - 137,574
+     - 152,343
+   * - ``vtx4``, first pass
+     - 4
+     - 38
+     - 140,179
+     - 40,574
+     - 37,504
+     - 140,556
+     - 156,394
+     - 174,637
+
+A fourth lane adds 17,235 synthesized cells (14%) and 22,294 final cells. The cells that do not grow with the lanes (read path, walk, commit, dirty logger, avail fetch, registers) are about 71,000 synthesized cells, and a lane about 17,000.
+
+Run time and memory
+~~~~~~~~~~~~~~~~~~~
+
+The three-lane choice above rested on an expected limit of about 110,000 synthesized cells for the sign-off command on this machine (15 cores, 47 GB). That limit was never measured, and run M signed off 122,944 synthesized cells in one whole run, so we measured the whole sign-off of both designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesized cells
+     - Whole sign-off
+     - Peak memory of the sign-off command
+   * - ``vtx``, run M (8 threads)
+     - 122,944
+     - 77 min
+     - not sampled
+   * - ``vtx4``, run 4A (7 threads)
+     - 140,179
+     - see below
+     - see below
+

@@ -12,7 +12,7 @@ text = open(def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 places = {}
 section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-for match in re.finditer(r"^- (\S+) \S+ .*?\( (\d+) (\d+) \)", section, re.M):
+for match in re.finditer(r"^\s*- (\S+) \S+ .*?\( (\d+) (\d+) \)", section, re.M):
     places[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
 
 # PATHS
