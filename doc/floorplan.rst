@@ -115,7 +115,7 @@ Pins are placed after the macros. A macro within 4.32 um of an edge closes that 
      - 144
      - M5, M7
 
-``clk_core`` is the first pin of the south strip, about 0.46 W, the free point nearest the centroid of the L (0.43 W). The notch pins keep off M7, whose obstruction covers the notch margin (see Notch).
+``clk_core`` is the first pin of the south strip. The strip's pins are spread evenly in port order, so ``clk_core`` stands at the strip's west end, x = 78.8 um (0.20 W) in ``vtx``, and not at the centroid of the L (0.43 W) that the plan names. The notch pins keep off M7, whose obstruction covers the notch margin (see Notch).
 
 Power grid
 ----------
@@ -223,48 +223,37 @@ We kept the rows of two lanes on each leg, because read data must reach every st
 Read-data fan-out
 ~~~~~~~~~~~~~~~~~
 
-Read data enters at the R pins on the notch's vertical edge, from the corner (247.5, 103.1) up. The R port registers, the tag lookup, the byte rotator and the skid buffer of the read path stand at that corner. The skid's head beat goes unregistered to every lane, and each lane registers it on arrival. The lane then registers the staging address, data and mask again before the macro pins. Two register stages therefore cover the path from the corner to a staging macro. The distances to the pin channels, along the axes, are:
+Read data enters at the R pins, which run up the notch's vertical edge from y = 104 to 191 um. The R port registers, the tag lookup and the byte rotator stand near them, and the placer puts the six-entry skid buffer about 76 um west of the corner, at about (171, 127) um, between the port and the lanes. From the skid, a beat takes three register stages to the macros:
+
+- The skid's head beat, picked by a one-hot head pointer from 3,639 skid flops, goes unregistered to every lane and is registered in the lane's arrival register. This stage carries the select's fan-out, the 512-bit multiplexer and the distance to the lane.
+- The arrival and head registers form the lane's queue of two beats, and the head steers the staging address, data and mask registers next to the macros.
+- The staging registers drive the macro pins.
+
+The longest route runs from the top R pin to lane 2's bank 0 channel, 404 um along the axes (run M, three lanes: 383 um). At the speed of a buffered route on M4 to M6 at SS, about 0.45 ps a micron (estimate), that alone would take 180 ps, so the skid's position between the pins and the lanes matters more than the corner's. Each lane's stages measured on the first four-lane layout (``make fanout``, worst setup path of each stage at SS on the final layout) are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Bank pair
-     - Channel centre (um)
-     - From the notch corner (um)
-   * - lane 0 and lane 2, bank 0
-     - x = 14.7
-     - 317
-   * - lane 0 and lane 2, bank 2
-     - x = 64.8
-     - 267
-   * - lane 1 and lane 3, bank 0
-     - x = 89.9
-     - 242
-   * - lane 1 and lane 3, bank 2
-     - x = 140.0
-     - 192
-
-In ``vtx`` the farthest channel lies 296 um from the corner, so the longest fan-out grows by 21 um, 7%. The lane's arrival register takes the first stage and is placed by timing between the corner and its lane, and the staging registers take the second, next to their macros. We budgeted buffered wire on M4 to M6 at 0.25 ps a micron at SS (estimate), so 317 um costs about 80 ps across the two stages, and the first stage also carries the fan-out of 512 bits to four lanes and the lane's arrival multiplexer. Both stages then stay within the 714 ps cycle with the macro's setup and the 21 ps of uncertainty, so no stage is added for the distance.
-
-The first four-lane layout bears this out (``make fanout``, worst setup path of each hop at SS on the final layout):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Hop
+   * - Stage
      - Worst slack (ps), lanes 0 to 3
      - Span of the worst path (um)
-   * - skid head to the lane's arrival registers
+   * - skid to the arrival registers
      - 87.6, 92.1, 68.6, 84.9
      - 31 to 153
-   * - lane registers to the lane's staging macros
+   * - arrival and head to the staging registers
+     - 99.9, 71.1, 91.5, 75.6
+     - 7 to 45
+   * - staging registers to the macros
+     - 187.7, 140.4, 172.1, 133.6
+     - 67 to 107
+   * - any lane register to the macros
      - 50.7, 119.4, 94.0, 93.3
      - 44 to 83
    * - lane to the merge's gearbox
      - 126.3, 72.2, 113.3, 115.7
      - 11 to 69
 
-The placer puts the skid buffer about 80 um west of the corner, between the R port registers and the lanes, so the longest first hop spans 153 um and the second at most 83 um. The worst path of every hop is mostly logic, with at least 50 ps to spare.
+The worst stage into the lanes is the skid to lane 2, +68.6 ps over 153 um, and its path is mostly the head select and the multiplexer. The tightest path to the macros is a lane's write control, not its data. No stage needs to be added at four lanes.
 
 Merge
 ~~~~~
@@ -274,7 +263,7 @@ The merge stands along the west edge with the ``tx_axis`` pins, in the middle ba
 Pins
 ~~~~
 
-The pins keep their edges, order and layers (see Pins). Every edge is longer at four lanes, and the pin count does not change, since ``tx_axis_tid`` stays three bits wide.
+The pins keep their edges, order and layers (see Pins). Every edge is longer at four lanes, and the pin count does not change, since ``tx_axis_tid`` stays three bits wide. The stream's port registers stand 3 to 40 um in from the west edge, but spread along it, so a register lies a median 40 um and at most 102 um from its own pin (``tx_axis_tuser``; run M 35 and 88 um). The control bits' pins are at the south end of the strip while the merge's grant logic is at its middle. Their budgets still hold, with +93.4 ps for the worst ``tx_axis`` output at SS.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +282,7 @@ The pins keep their edges, order and layers (see Pins). Every edge is longer at 
      - 16.2 on M5 (337 pins at 0.048 um)
    * - west, between the lane rows
      - 583
-     - 126.1 free
+     - 134.7 free
      - 18.7 on M6 (292 pins at 0.064 um)
    * - south, under the queue context
      - 144
@@ -303,9 +292,9 @@ The pins keep their edges, order and layers (see Pins). Every edge is longer at 
 Power
 ~~~~~
 
-The grid and the bump pattern are those of ``vtx``. The six more staging macros add 9 mW, which brings the macros to 58.5 mW. Scaling the cells of run M by the cell count gives about 93 mW of cells, so the block draws about 152 mW on a 66,002 um2 core, 2.3 W/mm2 (estimate), against 2.26 W/mm2 for ``vtx``. The worst points of ``vtx`` lay next to the staging macros' clock buffers in the south-west corner, where the nearest VSS pad, centred at (37.5, 37.5) um, is about 21 um away. That corner is the same in ``vtx4``, because the die and the bump grid share their origin. Lane 3's pairs lie under the VSS pads at x = 87.5 and 137.5 um, and the north row now lies under the VSS pad row at y = 187.5 um, which in ``vtx`` overhung the die. We therefore expect VSS near the 2.42% of run M, within 0.1 points, and VDD near its 2.00%. The bump feed points are written again from the four-lane layout (``make ir-estimate``), since the outline moved.
+The grid and the bump pattern are those of ``vtx``. The six more staging macros add 9 mW, which brings the macros to 58.5 mW. Scaling the cells of run M by the cell count gives about 93 mW of cells, so the block draws about 152 mW on a 66,002 um2 core, 2.3 W/mm2 (estimate), against 2.26 W/mm2 for ``vtx``. The worst points of ``vtx`` lay next to the staging macros' clock buffers in the south-west corner, where the nearest VSS pad, centred at (37.5, 37.5) um, is about 21 um away. That corner is the same in ``vtx4``, because the die and the bump grid share their origin, and the north-west corner, under lane 0's bank 0, now comes within 8% of it. Run M left only 0.08 points of VSS margin, so no estimate settles the four-lane drop: only sign-off's ``ir`` check on the routed layout does (Runs, run 4A). The project's estimate on the first four-lane layout reads VDD 1.29% and VSS 1.91%, the same ranking as in ``vtx``, where it read VSS 13% low. If sign-off reads VSS over 2.5%, the leaf clock buffers in the two western corners move onto strap pairs as the macro clock buffers did. The bump feed points are written again from the four-lane layout (``make ir-estimate``), since the outline moved.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` keeps the first pin of the south strip, now at about 0.46 W = 191 um, near the centroid of the L (0.43 W = 177 um). The 24 staging macros hang on the register tree like the other macros, each tapped early by its hold time, and the macro clock buffers stand on their channel's strap pair. The tree has about 41,000 sinks against 36,000 in ``vtx``.
+``clk_core`` keeps the first pin of the south strip, which now starts further east, at x = 153.8 um (0.37 W), because the south row holds two lanes. The farthest sinks then lie about 356 um away in the north-west and 358 um in the lower right, so the pin stands near the point of least reach. The 24 staging macros hang on the register tree like the other macros, each tapped early by its hold time, and the macro clock buffers stand on their channel's strap pair. The tree has 40,485 sinks against about 36,000 in ``vtx``.

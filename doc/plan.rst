@@ -373,7 +373,7 @@ The power grid uses M1 rails and M5 straps, which also run over the macros to cr
 Clock tree
 ----------
 
-``clk_core`` enters on the south edge at about 0.43 W, below the centroid of the L (x = (0.5 - 0.2 x 0.8) / 0.8 W = 0.425 W), so that the tree reaches both legs and the lower right with similar insertion delay. ``clk_reg`` enters on the south edge as well and only drives the register unit, its synchronizers and scan chain 15.
+``clk_core`` enters on the south edge. The plan put it below the centroid of the L (x = (0.5 - 0.2 x 0.8) / 0.8 W = 0.425 W), so that the tree reaches both legs and the lower right with similar insertion delay. That stretch of the edge lies under the queue context, so the pin stands at the west end of the south strip beside it, 0.20 W in ``vtx`` and 0.37 W in ``vtx4`` (see Floorplan). ``clk_reg`` enters on the south edge as well and only drives the register unit, its synchronizers and scan chain 15.
 
 - Macro clock pins hang on the register tree but are tapped early by about their hold time (about 50 ps). This gives each macro input its hold margin without a string of hold buffers on each of the roughly 4,700 inputs, at the cost of the same time on the register-to-macro paths.
 - Port registers at the three pin edges must see their clock within 30 ps of the mean, which is the sign-off bar on ASAP7. They are balanced on purpose.

@@ -183,8 +183,7 @@ place_edge $block $names $spans {M4 M6} x [$die xMin] 1 $pin_length
 
 # SOUTH EDGE
 # The south row leaves a strip free under the queue context, west of the
-# notch line. clk_core comes first, at its west end, the free point nearest
-# the centroid of the L (0.43 W).
+# notch line. clk_core comes first, at its west end.
 set names [ports $block {clk_core rst_core_n db_valid db_ready db_data* reg_req reg_we reg_addr* reg_wdata*
                          reg_ack reg_err reg_rdata* clk_reg rst_reg_n scan_en scan_mode scan_in* scan_out*}]
 set spans [free_spans $block [expr {[$die xMin] + $margin}] [expr {$notch_x - $notch_margin}] y [$die yMin] 1 $depth $gap $least_span]

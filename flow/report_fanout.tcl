@@ -7,18 +7,26 @@ read_sdc $::env(FANOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # READ-DATA FAN-OUT AND MERGE
-# The worst setup path of each hop that the four-lane floorplan budgets: read
-# path to each lane's arrival registers, lane registers to the lane's staging
-# macros, and each lane to the merge. scripts/fanout_summary.py reads the
-# paths with the cells' places from the final DEF.
+# The worst setup path of each stage that the four-lane floorplan budgets:
+# the skid buffer to each lane's arrival registers, those to the head
+# registers, the head to the staging registers, those and any other lane
+# register to the macros, and the lane to the merge. scripts/fanout_summary.py reads the paths with the cells'
+# places from the final DEF.
 set lanes [llength [get_cells -quiet {g_lane\[*\].u_lane.g_bank\[0\].u_low.u_macro}]]
 set channel [open $::env(FANOUT_REPORT) w]
 close $channel
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set lane_cells [get_cells "g_lane\\\[$lane\\\].u_lane.*"]
+    set prefix "g_lane\\\[$lane\\\].u_lane"
+    set lane_cells [get_cells "$prefix.*"]
+    set arrival [get_cells "$prefix.input_*"]
+    set head [get_cells "$prefix.head_*"]
+    set staging [get_cells "$prefix.macro_*"]
     set hops [list \
-        "read path to lane $lane" [get_cells u_rdpath.*] $lane_cells \
-        "lane $lane to its staging" $lane_cells [get_pins "g_lane\\\[$lane\\\].u_lane.g_bank*u_macro/*"] \
+        "skid to lane $lane arrival" [get_cells u_rdpath.skid_*] $arrival \
+        "lane $lane arrival to head" $arrival $head \
+        "lane $lane head to staging" $head $staging \
+        "lane $lane staging to macros" $staging [get_pins "$prefix.g_bank*u_macro/*"] \
+        "lane $lane any to macros" $lane_cells [get_pins "$prefix.g_bank*u_macro/*"] \
         "lane $lane to the merge" $lane_cells [get_cells u_merge.*]]
     foreach {hop from to} $hops {
         set channel [open $::env(FANOUT_REPORT) a]
