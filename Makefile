@@ -24,6 +24,12 @@ THREADS_vtx4 = 7
 NUM_CORES ?= $(THREADS_$(DESIGN))
 export NUM_CORES
 
+# The whole sign-off of vtx4 with seven jobs took 35.1 GB of the machine's
+# 47 and was stopped by the kernel, so it runs three jobs at a time.
+SIGNOFF_JOBS_vtx = $(NUM_CORES)
+SIGNOFF_JOBS_vtx4 = 3
+SIGNOFF_JOBS ?= $(SIGNOFF_JOBS_$(DESIGN))
+
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_SETTINGS) \
@@ -372,7 +378,7 @@ OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
 signoff: final signoff-views
 	@status=0; \
 	scripts/peak_memory.sh $(BUILD)/signoff_memory.txt \
-		signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) --out $(BUILD)/signoff -j $(NUM_CORES) --record || status=1; \
+		signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) --record || status=1; \
 	for step in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
