@@ -52,6 +52,29 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# PORT BUFFERS
+# The placement's timing repair can remove the buffer of a port, which then
+# meets logic directly. Such a port gets a buffer again before the repair.
+# Tie cells that drive the constant outputs count as buffers.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_reg}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_R \
+            -buffer_name port_buffer_[incr port_buffers] -net_name port_buffer_net_$port_buffers
+    }
+}
+puts "eco: $port_buffers ports buffered again"
 if {$check eq "setup"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
