@@ -162,3 +162,48 @@ Run G passed a whole sign-off on a copy of its layout, and a review of that run 
      - low
      - Tried again with sign-off 1.6d and the lane in the draw, on the closing RTL and on a second machine. The workload run still fails with no mutant on (byte 0 reads 0x07 where 0x01 is expected), so the row stays. The bench's ``chains`` run stands in, with checksums at odd and even ``csum_start`` and buffers at odd alignment.
      - runs/signoff/lane_trial.log, ``chains``
+
+Review of the four-lane floorplan
+---------------------------------
+
+Before the four-lane layout work, the Floorplan document's section on four lanes and the requirements were reviewed by concrete cases: macro rows against the outline, pins against each edge, the read-data fan-out, the merge's reach, IR drop with six more macros and the clock tree. The review read the first four-lane layout as it was built. Each finding is fixed in the plan, or in the flow where a run showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The section expected VSS within 0.1 points of run M's 2.42%. Run M left only 0.08 points of margin, so that range includes a failing 2.52%, and the project's estimate cannot see the clock buffers that set run M's worst point.
+     - medium
+     - The section states no four-lane drop until sign-off's ``ir`` check has read one. The fallback, moving the leaf clock buffers of the two western corners onto strap pairs, is named.
+     - sign-off ``ir`` on ``vtx4`` (Runs, run 4A)
+   * - F2
+     - The fan-out budget took buffered wire at 0.25 ps a micron and two register stages from the notch corner. A route at SS costs about 0.45 ps a micron (the routed clock trunk reads 0.43), the R pins span 104 to 191 um so the longest route is 404 um, the RTL has three stages from the skid, and the skid's one-hot head select was not budgeted.
+     - medium
+     - The section now gives the stages from the RTL and the worst path of each, measured on the routed layout. The worst stage into the lanes has +68.6 ps at SS and is mostly the head select and the multiplexer, so no stage is added.
+     - ``make fanout`` on the four-lane layout (Floorplan, Four lanes)
+   * - F3
+     - The avail macro's reason, that its 84 um need the full height, is stale: the lower half holds 94.8 um in ``vtx`` and 101 um in ``vtx4``. Between the lane rows it sits across the skid-to-lane routes, and 196 of the 495 global-route cells over capacity lie in the 25 um pocket above it.
+     - low
+     - The plan's reason is corrected. Detailed routing ends clean, so the macro stays between the rows in both designs. Moving it changes both floorplans and the released one, and is left to the next closure of ``vtx4``.
+     - global route's congestion report, the router's violation count (Runs, run 4A)
+   * - F4
+     - The text put ``clk_core`` at 0.46 W. It stands at 0.37 W in ``vtx4`` and at 0.20 W in ``vtx``, at the south strip's west end.
+     - low
+     - Text corrected in Floorplan and Plan, and the pin script's comment. The pin stays, since in ``vtx4`` it is near the point of least reach (356 um north-west, 358 um to the lower right), and the tree's skew is 15 ps.
+     - sign-off ``clocks``, clock skew (Runs, run 4A)
+   * - F5
+     - The stream's control bits have their pins at the strip's south end, while their registers sit near the merge's grant logic, up to 102 um away. The west edge's free stretch is 134.7 um, not 126.1.
+     - low
+     - Stated in Floorplan. The port budgets still hold, with +93.4 ps for the worst stream output at SS, so the pin order stays.
+     - sign-off port audit, ``slack``
+   * - F6
+     - At 140,217 synthesized cells, ``vtx4`` is above the 110,000 that sign-off was once expected to fit on this machine, and its final cells (174,637) exceed the 156,000 that the limits' comment names.
+     - low
+     - Sign-off's ``size`` and ``placement`` checks pass. The whole sign-off's time and memory are measured and recorded in Sizing. The first start, at seven jobs, was stopped by the kernel at 35.1 GB, so ``vtx4`` signs off three jobs at a time.
+     - Sizing, run 4A
