@@ -76,11 +76,12 @@ export CTS_MODE_SDC = $(PROJECT)/constraints/vtx_func.sdc
 export MACRO_CLOCK_LEAD = 50
 export PORT_CLOCK_SPREAD = 20
 # The constraints carry the specification's 8 ps of hold uncertainty, so the
-# repairs at the tree and at global routing add no margin. At 10 ps, with
-# estimated clock wires that put some port registers twice as late as
-# extraction does, they gave input ports up to six hold buffers, each costing
-# 2.5 times its fast-corner delay in setup at the slow corner.
-export HOLD_SLACK_MARGIN = 0
+# repairs at the tree and at global routing add no margin. The margin sits
+# just under 0 because at 0 or more the repair also pads ends that already
+# meet it, and every hold buffer costs 2.5 times its fast-corner delay in
+# setup at the slow corner. Ends that these repairs leave short are repaired
+# on extracted wires in the ECO.
+export HOLD_SLACK_MARGIN = -0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
