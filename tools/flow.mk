@@ -12,6 +12,10 @@ SYNTHESIS_INPUTS = $(DESIGN_JSON) $(shell find rtl $(DESIGN_INCLUDE) -type f 2>/
 PNR_EXE = /usr/local/bin/laypnr
 PNR = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# laypnr foretells its extraction in the estimates on global routes once it
+# has read the extraction rules. flow/pre_global_route.tcl sources this hook.
+export ROUTE_ESTIMATES_TCL = $(CURDIR)/tools/estimates.tcl
+
 # EQUIVALENCE
 # eqcheck proves a netlist against gatesyn's reference of the RTL, guided by
 # the stages that synthesis leaves. Arguments: netlist, stages, work folder.

@@ -1,0 +1,1 @@
+set_extraction_rules_file $::env(RCX_RULES)
