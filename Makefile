@@ -111,7 +111,7 @@ cts: place
 # placed one does.
 REPORTS = $(BUILD)/reports/asap7/$(DESIGN)/base
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
-	flow/pre_global_route.tcl flow/write_def.tcl flow/route_picture.tcl
+	flow/pre_global_route.tcl $(ROUTE_ESTIMATES_TCL) flow/write_def.tcl flow/route_picture.tcl
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/routed.def,\
@@ -130,7 +130,8 @@ route: cts
 # 5_route.odb, and the router's own copy stays as 5_route_pre_eco.odb. Hold
 # is repaired to 5 ps above the 8 ps uncertainty, since flat timing at the top
 # reads hold inside a block 4 to 6 ps worse than the block alone.
-ECO_INPUTS = $(RESULTS)/5_route_pre_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/pre_global_route.tcl constraints/vtx_func.sdc
+ECO_INPUTS = $(RESULTS)/5_route_pre_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/pre_global_route.tcl $(ROUTE_ESTIMATES_TCL) \
+	constraints/vtx_func.sdc
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.done,\
