@@ -346,8 +346,13 @@ balance_port_registers $block $port_clock_pins $scenes
 # constraints pick their reference register again before the repair. Repair
 # and legalizing move registers too, and the port registers are looked at
 # again afterwards.
+# Hold from the data inputs is left to the repairs on global routes and on
+# extracted wires. The placement estimate read the AXI4 read data 5 ps short
+# of extraction on average, which this repair paid for in buffers.
 source $::env(CTS_MODE_SDC)
+set_false_path -hold -from $port_inputs
 repair_timing_helper
+unset_path_exceptions -hold -from $port_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
