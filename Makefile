@@ -130,6 +130,10 @@ route: cts
 # 5_route.odb, and the router's own copy stays as 5_route_pre_eco.odb. Hold
 # is repaired to 5 ps above the 8 ps uncertainty, since flat timing at the top
 # reads hold inside a block 4 to 6 ps worse than the block alone.
+# Hold from the data inputs is repaired here alone. A pass can't see the
+# routes of its own buffers, and on vtx the first pass left +6.3 ps on its
+# estimate and -8.7 ps once they were routed, so a second pass repairs what
+# the first left.
 ECO_INPUTS = $(RESULTS)/5_route_pre_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/pre_global_route.tcl $(ROUTE_ESTIMATES_TCL) \
 	constraints/vtx_func.sdc
 
@@ -138,10 +142,13 @@ eco: route
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast \
 			ECO_CHECK=hold ECO_INPUT=5_route_pre_eco ECO_OUTPUT=5_4_eco_hold ECO_HOLD_MARGIN=5 \
 			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
-		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow \
-			ECO_CHECK=setup ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_5_eco_setup ECO_SETUP_MARGIN=5 \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_again CORNERS=fast \
+			ECO_CHECK=hold ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_4_eco_hold_again ECO_HOLD_MARGIN=5 \
 			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
-		for step in 5_4_eco_hold 5_5_eco_setup; do \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow \
+			ECO_CHECK=setup ECO_INPUT=5_4_eco_hold_again ECO_OUTPUT=5_5_eco_setup ECO_SETUP_MARGIN=5 \
+			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
+		for step in 5_4_eco_hold 5_4_eco_hold_again 5_5_eco_setup; do \
 			[ -e $(REPORTS)/$${step}_drc.rpt ] && [ ! -s $(REPORTS)/$${step}_drc.rpt ] || \
 			{ echo "eco: the router left violations in $(REPORTS)/$${step}_drc.rpt"; exit 1; }; \
 			grep '^eco:' $(BUILD)/logs/asap7/$(DESIGN)/base/$$step.log; \

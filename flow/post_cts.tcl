@@ -346,13 +346,16 @@ balance_port_registers $block $port_clock_pins $scenes
 # constraints pick their reference register again before the repair. Repair
 # and legalizing move registers too, and the port registers are looked at
 # again afterwards.
-# Hold from the data inputs is left to the repairs on global routes and on
-# extracted wires. The placement estimate read the AXI4 read data 5 ps short
-# of extraction on average, which this repair paid for in buffers.
+# Hold from the data inputs is repaired on extracted wires alone, in the
+# ECO. The placement estimate read the AXI4 read data 5 ps short of
+# extraction, and the repair at global routing left that data at a median
+# of 13 ps of hold on vtx and 23 ps on vtx4 against an aim of 0, mostly one
+# buffer more than the ECO's 5 ps needs. The exception below
+# stays in the constraints that this stage writes, so that the repair at
+# global routing leaves these paths too. The ECO reads the mode's own file.
 source $::env(CTS_MODE_SDC)
 set_false_path -hold -from $port_inputs
 repair_timing_helper
-unset_path_exceptions -hold -from $port_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
