@@ -146,3 +146,53 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - 38,661
      - Closing run
+   * - N
+     - M, with no padding by the hold repairs (commit "Stop the hold repairs padding ends that already meet their margin"), four threads
+     - GDS, slack script
+     - +7.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 38,573
+     - Hold buffers on the input ports
+   * - O
+     - N, with global routing and the ECO estimating from the extraction rules
+     - GDS, slack script
+     - +11.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 38,418
+     - Hold buffers on the input ports
+   * - P
+     - O, with hold from the data inputs left out of the tree stage's repair
+     - GDS, slack script, sign-off ``slack``
+     - +15.7, sign-off +27.4
+     - 0
+     - +5.7, sign-off +5.0
+     - 0
+     - 0
+     - 38,453
+     - Hold buffers on the input ports
+   * - Q
+     - P, with hold from the data inputs left to one ECO pass
+     - ECO, failed
+     - +10.6 (the ECO's setup pass)
+     - 0
+     - -8.7
+     - 0
+     - 0
+     - 38,312
+     - Hold buffers on the input ports
+   * - R
+     - Q, with a second hold pass in the ECO (commit "Repair hold from the data inputs in the routed ECO alone, in two passes")
+     - GDS, slack script, sign-off ``slack``
+     - +10.6, sign-off +23.2
+     - 0
+     - +6.3, sign-off +4.7
+     - 0
+     - 0
+     - 38,312
+     - Hold buffers on the input ports
