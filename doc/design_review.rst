@@ -145,8 +145,8 @@ Run G passed a whole sign-off on a copy of its layout, and a review of that run 
    * - G4
      - The worst setup path at SS, ``m_axi_bvalid`` to ``u_wrpath.b_id[6]``, carried six hold buffers (about 170 ps at SS).
      - medium
-     - The hold margins at the tree and at global routing are gone and the ECO repairs to 5 ps with the slow corner loaded. The estimates before routing still place these registers later than extraction does, so buffers remain beyond the need. In run M the path has four hold buffers (about 141 ps at SS) and +43.0 ps of setup at SS, hold from ``m_axi_bvalid`` at FF is +25.5 ps, and the worst setup path at SS is no longer a port path. Open as ``port-hold-buffers``.
-     - runs/timing_review.rst, runs/closing.rst, signoff/pending
+     - The hold margins at the tree and at global routing are gone and the ECO repairs to 5 ps with the slow corner loaded. Run M still had four hold buffers on the path (about 141 ps at SS) and +25.5 ps of hold from ``m_axi_bvalid`` at FF. Three causes remained: the repair padded ends that already met its margin (3,038 buffers in run M's ECO for one end that missed), the global-route estimate put the write response registers 8 ps later than extraction, and the repairs before routing left input paths up to 20 ps above their aim. The repairs now aim just under their margin, global routing estimates from the extraction rules, and hold from the data inputs is repaired only in the ECO, on extracted wires, in two passes. Read with sign-off's parasitics, run R has two hold buffers on the path and +96.6 ps of setup at SS there, hold from ``m_axi_bvalid`` at FF is +10.2 ps, and 85 of 603 input endpoints with hold buffers keep 5 ps without their fastest one (603 of 680 in run M), most of them behind one buffer that other paths need. On vtx4 that count fell from 574 of 593 to 10 of 551 on the flow's timer. Sign-off's slack check passed on run R at +23.2 ps of setup and +4.7 ps of hold. The row ``port-hold-buffers`` is closed.
+     - run record Hold buffers on the input ports, runs P to R
    * - G5
      - The README's target table left out specified targets that the project measures.
      - low

@@ -185,4 +185,4 @@ Open items
 - Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
 - The stand-alone SDC lacks the clock path credit of the mode files, up to 24.6 ps at SS, on the pessimistic side.
 - The timing models hold no reset bound and no shift mode.
-- signoff/pending lists three items: the lane kept out of the mutant draw (a tool limit), the second mutant draw at 25 of 30 against its bar of 26, and hold buffers beyond the need on the AXI4 input ports, whose setup is still met (+43.0 ps at SS on the worst of them, run M).
+- signoff/pending lists two items: the lane kept out of the mutant draw (a tool limit) and the second mutant draw at 25 of 30 against its bar of 26. Run M's layout also carries hold buffers beyond the need on the AXI4 input ports, with setup met (+43.0 ps at SS on the worst of them). The flow now repairs hold from the data inputs on extracted wires alone (run record Hold buffers on the input ports), and its layouts have not had a whole sign-off.

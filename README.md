@@ -2,11 +2,11 @@
 
 `vtx` takes transmit doorbells for 256 split virtqueues, walks their descriptor chains, reads frame data over a 512-bit AXI4 master, strips the virtio-net header, inserts the partial checksum and sends whole frames on a 512-bit AXI4-Stream, writing used, packed shadow and dirty-bitmap entries for each frame. It is closed flat on ASAP7 cut to seven metal layers at 1.4 GHz, with three transmit lanes and 32 SRAM macros.
 
-**Release 1.0 is signed off.** Run M, `make signoff` from a clean clone with an empty build folder at commit "Centre the macro clock buffers on their channel's strap pair", rebuilt every stage to GDS with the ECO, gave SIGNOFF PASS with 28 checks passed in one whole run, and every project check passed after it (runs/closing.rst). Three items stay open in signoff/pending, none of them a failed sign-off check.
+**Release 1.0 is signed off.** Run M, `make signoff` from a clean clone with an empty build folder at commit "Centre the macro clock buffers on their channel's strap pair", rebuilt every stage to GDS with the ECO, gave SIGNOFF PASS with 28 checks passed in one whole run, and every project check passed after it (runs/closing.rst). Two items stay open in signoff/pending, neither of them a failed sign-off check.
 
 ![routed layout, run M](runs/routed.png)
 
-Every figure below is from run M at that commit unless the row says otherwise. Later commits change only documents, run records, the survivor proofs in tests/mutants and the wording of the rows in signoff/pending, and no input of the build.
+Every figure below is from run M at that commit unless the row says otherwise. Later commits change documents, run records, the survivor proofs in tests/mutants and the wording of the rows in signoff/pending, and after those the hold repair of the flow (runs/port_hold.rst), whose layouts have not had a whole sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,7 +43,6 @@ Open, with their figures in signoff/pending:
 
 - `mutants-lane`: the lane is kept out of the mutant draw, because sign-off's mutants check reads the lane's variable-position byte store as zero and then fails the workload run with no mutant on. This is a tool limit, seen again with sign-off 1.6d on two machines (runs/signoff/lane_trial.log). The bench's `chains` run stands in, with checksums at odd and even `csum_start` and buffers at odd alignment.
 - `mutants-seed2`: a second mutant draw catches 25 of 30, one under its bar. Of its two survivors that no bench test can reach, the avail one is proved to change no output and the dirty logger's to change none under AXI4 read order (tests/mutants), but the check's own proof still counts both.
-- `port-hold-buffers`: hold repair before routing leaves about two more hold buffers than needed on the AXI4 input ports. Setup there is met with +43.0 ps at SS.
 
 Placed cells are about twice the plan's 78,000 and the macro count is 32 against 38, because the plan's four lanes did not fit the sign-off machine (runs/sizing.rst).
 
