@@ -8,9 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SCAN CONTROL
-# In shift mode every scan flop loads its scan input, and the synchronized
-# resets are held inactive.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# In shift mode the synchronized resets are held inactive.
+set_case_analysis 1 [get_ports scan_mode]
 # The tester holds both reset inputs inactive while it shifts.
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
@@ -49,6 +48,15 @@ set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$reg_clock -max 2500 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[15]}]
 
+# SCAN ENABLE
+# scan_en is timed as a data input, so that its tree and the turn between
+# shift and capture are checked. It reaches the SE pins of scan flops and
+# clock gates in both clock domains, so it counts from each clock's mean.
+set_input_delay {*}$core_clock -max 2500 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_clock -max 2500 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_clock -min 0 -add_delay [get_ports scan_en]
+
 # CORE CLOCK INTERFACES
 set core_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast
                             m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp*
@@ -74,6 +82,11 @@ set_output_delay {*}$reg_clock -min 0 $register_outputs
 # core period from functional mode.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Each domain's SE pins count from their own clock's delay on scan_en. Its
+# launch on the other clock is bounded like a crossing, but by the test
+# period, since the port budget alone is over the crossing bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
