@@ -237,11 +237,15 @@ handoff: handoff-views
 # SLACK
 # Setup and hold of the final layout in each mode and corner, one session each,
 # side by side. A session that fails leaves its lines out, which fails the count.
-# Negative slack fails unless signoff/pending lists the slack check.
+# Negative slack fails unless signoff/pending lists the slack check. Shift mode
+# also gives the scan_en lines, setup at the slow corner and hold at the fast
+# one, and each must time every SE pin and leave none unconstrained.
+# SLACK_CONSTRAINTS may name a folder with other copies of the mode files.
 SLACK = $(BUILD)/slack
 SLACK_RUNS = func:slow func:fast shift:slow shift:fast
+SLACK_CONSTRAINTS = constraints
 SLACK_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SETTINGS) \
-	constraints/vtx_func.sdc constraints/vtx_shift.sdc flow/report_slack.tcl
+	$(SLACK_CONSTRAINTS)/vtx_func.sdc $(SLACK_CONSTRAINTS)/vtx_shift.sdc flow/report_slack.tcl
 
 slack: final
 	$(call stage,slack,$(SLACK_INPUTS),$(SLACK)/slack.txt,\
@@ -249,17 +253,21 @@ slack: final
 		$(foreach run,$(SLACK_RUNS),\
 			$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=7_slack_$(subst :,_,$(run)) \
 				CORNERS=$(word 2,$(subst :, ,$(run))) VTX_SCAN_FREE=0 SLACK_MODE=$(word 1,$(subst :, ,$(run))) SLACK_LAYOUT=6_final \
-				SLACK_SDC=$(CURDIR)/constraints/vtx_$(word 1,$(subst :, ,$(run))).sdc \
+				SLACK_SDC=$(abspath $(SLACK_CONSTRAINTS))/vtx_$(word 1,$(subst :, ,$(run))).sdc \
 				SLACK_REPORT=$(abspath $(SLACK))/$(subst :,_,$(run)).txt > $(SLACK)/$(subst :,_,$(run)).log 2>&1 & ) \
 		wait && \
 		cat $(SLACK)/*_*.txt > $(SLACK)/slack.tmp && \
-		[ $$(wc -l < $(SLACK)/slack.tmp) -eq $$(( 2 * $(words $(SLACK_RUNS)) )) ] && \
+		[ $$(grep -vc ' scan_en:' $(SLACK)/slack.tmp) -eq $$(( 2 * $(words $(SLACK_RUNS)) )) ] && \
 		mv $(SLACK)/slack.tmp $(SLACK)/slack.txt)
 	@cat $(SLACK)/slack.txt
 	@awk '($$2 == "slow" && $$3 == "setup") || ($$2 == "fast" && $$3 == "hold")' $(SLACK)/slack.txt | \
 	awk -v listed=$$(grep -c '^$(DESIGN):slack' signoff/pending) \
 		'$$4 < 0 { negative++; print "slack: " $$1 " " $$2 " " $$3 " misses by " (-$$4) " ps" } \
 		END { if (negative && !listed) { print "slack: negative and not listed in signoff/pending"; exit 1 } }'
+	@awk '($$2 == "slow" && $$3 == "scan_en:setup") || ($$2 == "fast" && $$3 == "scan_en:hold")' $(SLACK)/slack.txt | \
+	awk '{ found++; print "slack: " $$1 " " $$2 " " $$3 " worst " $$4 " ps, " $$5 " SE pins timed, " $$6 " unconstrained" } \
+		$$4 == "none" || $$5 == 0 || $$6 != 0 { missed++ } \
+		END { if (found != 2 || missed) { print "slack: scan_en is not timed into every SE pin in shift mode"; exit 1 } }'
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.

@@ -27,6 +27,35 @@ foreach {check flag} {setup -max hold -min} {
     set total [total_negative_slack $flag]
     puts $channel [format "%s %s %s %.1f %.1f" $::env(SLACK_MODE) $corner $check $worst $total]
 }
+
+# SCAN ENABLE
+# In shift mode scan_en is timed into the SE pin of every scan flop and clock
+# gate. Each check gives the worst slack through the port, the SE pins with a
+# slack and those without one, which a constant or a lost input delay leaves.
+if {$::env(SLACK_MODE) eq "shift"} {
+    set enables [get_pins -quiet */SE]
+    foreach {check flag} {setup max hold min} {
+        set timed 0
+        set unconstrained 0
+        foreach pin $enables {
+            set slack [get_property $pin slack_$flag]
+            if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                incr unconstrained
+            } else {
+                incr timed
+            }
+        }
+        set worst [get_property [get_ports scan_en] slack_$flag]
+        if {![string is double -strict $worst] || abs($worst) > 1e20} {
+            set worst none
+        } else {
+            set worst [format %.1f $worst]
+        }
+        puts $channel [format "%s %s scan_en:%s %s %d %d" $::env(SLACK_MODE) $corner $check $worst $timed $unconstrained]
+    }
+    report_checks -from [get_ports scan_en] -path_delay max -format full_clock_expanded > $::env(SLACK_REPORT).scan_en
+    report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded >> $::env(SLACK_REPORT).scan_en
+}
 close $channel
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $::env(SLACK_REPORT).setup
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $::env(SLACK_REPORT).hold
