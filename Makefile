@@ -177,7 +177,9 @@ HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/,6_final.gds 6_final.odb 6_final
 
 # Each mode and corner gets a stand-alone SDC with the mean clock arrival
 # folded into plain port delays. Every port is then timed with it and with the
-# mode file, and the two must agree. Arguments: mode, corner.
+# mode file, and the two must agree. A port that HANDOFF_TIMED_<mode> names must
+# have a setup and a hold slack in both. Arguments: mode, corner.
+HANDOFF_TIMED_shift = scan_en
 define handoff_sdc
 	$(HANDOFF_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_$(1)_$(2) CORNERS=$(2) \
 		HANDOFF_SDC=$(CURDIR)/constraints/vtx_$(1).sdc HANDOFF_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_mode.txt \
@@ -188,7 +190,7 @@ define handoff_sdc
 		HANDOFF_SLACKS=$(abspath $(HANDOFF_WORK))/$(1)_$(2)_standalone.txt > $(HANDOFF_WORK)/sdc_$(1)_$(2)_check.log 2>&1 && \
 	grep '^handoff: clk' $(HANDOFF_WORK)/sdc_$(1)_$(2).log && \
 	$(PYTHON_EXE) scripts/handoff_compare_sdc.py $(HANDOFF_WORK)/$(1)_$(2)_mode.txt \
-		$(HANDOFF_WORK)/$(1)_$(2)_standalone.txt $(1):$(2)
+		$(HANDOFF_WORK)/$(1)_$(2)_standalone.txt $(1):$(2) $(HANDOFF_TIMED_$(1))
 endef
 
 # Each corner's timing model is written in a session of its own, from the

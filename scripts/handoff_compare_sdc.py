@@ -24,12 +24,24 @@ def read_slacks(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: handoff_compare_sdc.py MODE_SLACKS STANDALONE_SLACKS LABEL")
+    if len(sys.argv) < 4:
+        sys.exit("usage: handoff_compare_sdc.py MODE_SLACKS STANDALONE_SLACKS LABEL [TIMED_PORT...]")
     mode = read_slacks(sys.argv[1])
     alone = read_slacks(sys.argv[2])
     label = sys.argv[3]
     failed = False
+
+    # PORTS THAT MUST BE TIMED
+    # A port named here needs a setup and a hold slack in both files, so that
+    # a delay lost from both can't pass as equal.
+    for port in sys.argv[4:]:
+        missing = [f"{name} {check}" for name, slacks in (("mode", mode.get(port)), ("stand-alone", alone.get(port)))
+                   for index, check in enumerate(CHECKS) if slacks is None or slacks[index] is None]
+        if missing:
+            failed = True
+            print(f"FAIL {label}: {port} is not timed ({', '.join(missing)})")
+        else:
+            print(f"PASS {label}: {port} timed, setup {alone[port][0]:.3f} ps and hold {alone[port][1]:.3f} ps stand-alone")
 
     if set(mode) != set(alone):
         only = sorted(set(mode) ^ set(alone))
