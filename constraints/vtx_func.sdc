@@ -113,10 +113,12 @@ if {$scan_free} {
     # each mode, so its paths through the port gates into the register
     # outputs are not timed. Without this the flow's repair aimed at them.
     set_false_path -from [get_ports scan_mode]
-    # scan_en is static in both signed-off modes and only turns between shift
-    # and capture under the 10 ns test clock. Timed here at 714 ps, its buffer
+    # scan_en only turns between shift and capture under the 10 ns test clock,
+    # and shift mode times its setup there. Timed here at 714 ps, its buffer
     # tree to every flop drew the setup repair, so the flow keeps only its
-    # hold paths.
+    # hold paths. Given the shift budget instead in a trial, the tree kept
+    # over 5 ns of slack, but the repair changed from placement on and the
+    # core lost 9.6 ps of setup at SS.
     set_false_path -setup -from [get_ports scan_en]
 }
 
