@@ -104,7 +104,10 @@ Every port budget counts from the mean clock arrival at the block's registers (P
    * - Scan, functional mode
      - ``clk_core`` (chains 0 to 14), ``clk_reg`` (chain 15)
      - 179 ps and 1 ns
-   * - Every port, shift mode
+   * - ``scan_en``, shift mode
+     - ``clk_core`` and ``clk_reg``
+     - 2.5 ns
+   * - Every other port, shift mode
      - its clock
      - 2.5 ns
 
@@ -176,7 +179,9 @@ There are 16 chains, each in one clock domain, so no lockup latch is needed.
      - 85
      - inverted
 
-Every SDFH flop stores the complement of its scan input, so a chain of odd length inverts between ``scan_in`` and ``scan_out``. To shift, the tester holds ``scan_mode`` and ``scan_en`` at 1 and both resets high, and drives both clocks at 10 ns. ``scan_mode`` holds the synchronized resets inactive. Unloading the longest chain takes 2,340 shifts. ``scan_chains.txt`` gives the order of every chain, position 0 taking ``scan_in``. In functional mode ``scan_mode`` and ``scan_en`` must be 0.
+Every SDFH flop stores the complement of its scan input, so a chain of odd length inverts between ``scan_in`` and ``scan_out``. To shift, the tester holds ``scan_mode`` at 1 and both resets high, sets ``scan_en`` to 1 and drives both clocks at 10 ns. ``scan_mode`` holds the synchronized resets inactive. Unloading the longest chain takes 2,340 shifts. ``scan_chains.txt`` gives the order of every chain, position 0 taking ``scan_in``. In functional mode ``scan_mode`` and ``scan_en`` must be 0.
+
+``scan_en`` drives the SE pin of every scan flop and clock gate (35,556 pins) through a buffer tree. Shift mode times it as an input of both clocks with the 2.5 ns budget, so the tester may turn it between shift and capture as it drives any other input. Each domain's SE pins are timed against their own clock. The launch on the other clock is bounded like a crossing, by 10 ns without clock latency, and has no hold check. The stand-alone ``vtx_shift_*.sdc`` files keep both delays on ``scan_en``, the second with ``-add_delay``, and a top that times shift mode must keep both.
 
 Open items
 ----------

@@ -24,12 +24,12 @@ Clocks and modes
    * - ``shift``
      - 10 ns
      - 10 ns
-     - 1
+     - 1, timed as an input
      - 1
 
 The two clocks are asynchronous to each other. Everything runs on ``clk_core`` except the register port and its end of the register handshake, which run on ``clk_reg``. Register accesses cross to the core by a toggle handshake through two-flop synchronizers (``vtx_sync``), with the request and answer words held stable until the toggle has been seen. Setup must be met at SS (0.63 V, 100 C) and hold at both SS and FF, with the uncertainties of the sign-off limits and 5% OCV.
 
-Both clock ports are driven in ``shift``. There are 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``clk_reg``. Each chain stays in one clock domain, so no lockup latch is needed. ASAP7 has no scan flop with an asynchronous reset, so no flop outside the five reset synchronizers has one, and the synchronizer flops stay out of the chains. While ``scan_mode`` is high the synchronized resets are held inactive, so the shift clock reaches every flop unhindered. The scan ports are present in the RTL with ``scan_out`` tied low. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. ``scan_en`` is driven through a buffer tree.
+Both clock ports are driven in ``shift``. There are 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``clk_reg``. Each chain stays in one clock domain, so no lockup latch is needed. ASAP7 has no scan flop with an asynchronous reset, so no flop outside the five reset synchronizers has one, and the synchronizer flops stay out of the chains. While ``scan_mode`` is high the synchronized resets are held inactive, so the shift clock reaches every flop unhindered. The scan ports are present in the RTL with ``scan_out`` tied low. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. ``scan_en`` is driven through a buffer tree to the SE pins of every scan flop and clock gate. In ``shift`` it is timed as an input of both clocks with the 2.5 ns port budget, so that the tree and the turn between shift and capture are checked, while ``scan_mode`` is held at 1.
 
 Resets
 ------
