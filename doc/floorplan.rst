@@ -174,4 +174,4 @@ Routing and ECO
 
 Signals and the clock route on M2 to M7. Global routing keeps more of M2 and M3 free for the detailed router's pin access (adjustments of 0.45 and 0.35, 0.20 above), repairs timing and antennas, and detailed routing must end with no violation. Hold is repaired to a margin of 10 ps after the tree and at global routing, and the ECO repairs setup to a margin of 5 ps.
 
-An ECO stage then works on the routed database with parasitics extracted from its wires. It repairs hold with the fast corner alone and setup with the slow corner alone, each in a session of its own, because the ports' reference register for the port budgets is picked from the corners loaded. Cells that were there before are locked during legalization, and only the nets of added, resized or moved cells are routed again. The router must again end with no violation. The final stage fills the rows, writes the netlist, DEF and SPEF, and merges the GDS from the seven-layer views. ``make slack`` times the final layout in both modes at both corners, one session each.
+An ECO stage then works on the routed database with parasitics extracted from its wires. It repairs hold with the fast corner alone and setup with the slow corner alone, each in a session of its own, because the ports' reference register for the port budgets is picked from the corners loaded. Cells that were there before are locked during legalization, and only the nets of added, resized or moved cells are routed again. The router must again end with no violation. The final stage fills the rows, writes the netlist, DEF and SPEF, and merges the GDS from the seven-layer views. ``make slack`` times the final layout in both modes at both corners, one session each. In shift mode it also reads the slack from ``scan_en`` and fails unless every SE pin of the scan flops and clock gates has a setup slack at SS and a hold slack at FF.

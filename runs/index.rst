@@ -146,3 +146,23 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - 38,661
      - Closing run
+   * - N
+     - commit "Keep the flow's setup cut on scan_en...", four threads, with ``scan_en`` timed in shift mode
+     - GDS, slack script, hand-off
+     - +15.4
+     - 0
+     - +7.6
+     - not read
+     - 0
+     - not read
+     - Shift timing of scan_en
+   * - N trial
+     - N, with the shift budget on ``scan_en`` in the flow's constraints instead of its setup cut
+     - GDS, slack script, hand-off
+     - +5.8
+     - 0
+     - +7.3
+     - not read
+     - 0
+     - not read
+     - Shift timing of scan_en
