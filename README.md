@@ -16,7 +16,7 @@ Every figure below is from run M at that commit unless the row says otherwise. L
 | Core clock, setup at SS, 714 ps, 21 ps uncertainty | >= 0 | +21.8 ps (sign-off), +15.4 ps (slack script) | sign-off `slack`, `make slack` |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | +7.4 ps at FF, +20.4 ps at SS (sign-off); +7.6 and +20.6 ps (slack script) | sign-off `slack`, `make slack` |
 | Register clock | 250 MHz, asynchronous | timed at 4.0 ns, worst `clk_reg` setup at SS +1,818 ps; the crossings check passed on all 91 crossings | sign-off `slack`, `crossings` |
-| Scan shift mode | 100 MHz | setup +466.0 ps at SS, hold +7.4 ps at FF (sign-off); 16 of 16 chains shift | sign-off `slack`, `make scan-shift` |
+| Scan shift mode | 100 MHz | setup +466.0 ps at SS, hold +7.4 ps at FF (sign-off); `scan_en` timed into all 35,556 SE pins, +5078.6 ps setup at SS and +40.1 ps hold at FF (slack script, run N); 16 of 16 chains shift | sign-off `slack`, `make slack`, `make scan-shift` |
 | Port budgets | AXI4 285 ps, doorbell 320 ps, stream 357 ps, register port 1.8 ns | every port timed against the mean clock arrival with its budget; port skew 14.2 ps; output setup +76.5 ps at SS | sign-off port audit (`clocks`, `sdc`, `constrained`, `exceptions`) |
 | Placed setup at SS, ideal clocks | >= -36 ps | +12.3 ps | placement stage |
 | Outline | 2:1 box, notch of 40% x 50% at top right | 387.72 x 193.86 um, ratio 2.000, notch from (232.632, 96.93) um | `make check-floorplan`, hand-off abstract |
