@@ -80,5 +80,6 @@ Fault test
 What was not checked
 --------------------
 
-- The whole sign-off was not run on this change.
+- The whole sign-off was not run on this change. Its ``slack`` check passed on run N with the new shift file, 39 of 39 items, with shift setup +466.0 ps at SS and hold +7.4 ps at FF as on run M. Its reports show ``scan_en`` to ``clockgate$_174`` at +5174.6 ps of setup at SS.
+- Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks did not finish. Their port audit of shift mode at SS was killed by the kernel's out-of-memory killer after 59 minutes, at 3.8 GB, while other jobs filled the machine. That audit now lists ``scan_en`` as a crossing start point for every one of the 35,556 SE pins (35,471 from ``clk_reg`` into ``clk_core`` and 85 the other way), because of the launch on the other clock. On run M it took 57 minutes without them, so it is likely to take longer now.
 - The four-lane derivative reads the same constraint files. Its layout was not built on this branch. On the final layout of it in the main checkout's build folder, made before this change, the slack script with the new shift file reads 40,999 SE pins timed and none unconstrained, +4831.6 ps of setup at SS and +20.1 ps of hold at FF from ``scan_en``, and the same worst shift figures as with the old file (+356.9 ps setup at SS, +7.3 ps hold at FF).
