@@ -207,3 +207,38 @@ Before the four-lane layout work, the Floorplan document's section on four lanes
      - low
      - Sign-off's ``size`` and ``placement`` checks pass. The whole sign-off's time and memory are measured and recorded in Sizing. The first start, at seven jobs, was stopped by the kernel at 35.1 GB, so ``vtx4`` signs off three jobs at a time.
      - Sizing, run 4A
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 found the four faults below. Each fix applies to both designs, and each changed input of ``vtx`` is listed in the README until ``vtx`` is signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - ``scan_en`` was timed in no mode. ``func`` held it at 0, ``shift`` at 1, and the flow cut its setup, so its tree to 35,556 SE pins and the turn between shift and capture under the 10 ns test clock were never checked. Held at 1, it also stopped OpenSTA from passing a rising edge through the clock gates, and 21,156 of 35,227 registers had no clock there.
+     - medium
+     - Shift mode times ``scan_en`` as an input of both clocks with the 2.5 ns shift budget, and bounds every path from it by the 10 ns test period. ``make slack`` fails unless every SE pin is timed at SS and FF. The hand-off's stand-alone shift SDCs carry it, and their comparison requires it.
+     - ``make slack`` (all 35,556 SE pins of ``vtx`` and 40,999 of ``vtx4`` timed), ``tests/faults/scan_enable.sh``, runs/scan_enable.rst
+   * - V2
+     - ``port-hold-buffers``: the AXI4 input ports got about two hold buffers more than extraction needs. The hold repair also padded ends that already met its margin, 3,037 buffers on run M's ECO alone.
+     - medium
+     - The repairs before routing aim just under the uncertainty, the route estimates load the extraction rules, and hold from the data inputs is repaired in the routed ECO alone, in two passes. On ``vtx`` ``m_axi_bvalid`` to ``b_id[5]`` has two hold buffers and +92.5 ps of setup at SS, and hold buffers fall from 13,146 to 7,241. Sign-off's hold at FF reads +4.7 ps, 0.3 ps under the 5 ps that the ECO keeps for flat timing at the top, on a register path that no input feeds.
+     - runs/port_hold.rst (runs N to R), sign-off ``slack`` on run R
+   * - V3
+     - The README's picture showed the signal routing over everything, so the macros, the notch and the pin strips could not be read.
+     - low
+     - ``make floorplan-picture`` draws each design from its final DEF with the macros named, the notch, the pin strips by interface and the M6 and M7 straps, and no signal wires. The routed pictures stay in runs/.
+     - runs/layout_vtx.png, runs/layout_vtx4.png
+   * - V4
+     - The plan still gave about 78,000 placed cells.
+     - low
+     - The plan's size gives both designs' lanes, macros and synthesized, placed and final cells, and Sizing records both designs' counts with the whole sign-off's time and memory.
+     - doc/plan.rst (Size), runs/sizing.rst

@@ -120,8 +120,14 @@ The three-lane choice above rested on an expected limit of about 110,000 synthes
      - 122,944
      - 77 min
      - not sampled
-   * - ``vtx4``, run 4A (7 threads)
+   * - ``vtx4``, run 4A, first start (7 jobs)
      - 140,179
-     - see below
-     - see below
+     - stopped after 10 min by the kernel's out-of-memory killer
+     - 35.1 GB after 6 min, with two other layouts being built
+   * - ``vtx4``, run 4A (3 jobs)
+     - 140,179
+     - 141 min
+     - 29.7 GB after 49 min
+
+Four lanes fit the machine, but not at seven jobs beside other work, and the sign-off takes about twice as long at three jobs. The sign-off command itself holds about 15 GB, and each of its timing and power sessions 2 to 4 GB. Three jobs leave about 17 GB of the 47 for the rest, so ``make DESIGN=vtx4 signoff`` runs three jobs at a time and is best run alone. The port audit behind the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks ended last, after 141 minutes, and sets the run time. Run M's memory was not sampled, since the sampler came later.
 
