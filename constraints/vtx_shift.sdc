@@ -83,10 +83,11 @@ set_output_delay {*}$reg_clock -min 0 $register_outputs
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Each domain's SE pins count from their own clock's delay on scan_en. Its
-# launch on the other clock is bounded like a crossing, but by the test
-# period, since the port budget alone is over the crossing bound.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# launch on the other clock would fall under the crossing bound, which the
+# port budget alone exceeds, so every path from scan_en is bounded by the
+# test period from the port instead, its input delay included.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_core]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
