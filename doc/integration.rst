@@ -181,7 +181,7 @@ There are 16 chains, each in one clock domain, so no lockup latch is needed.
 
 Every SDFH flop stores the complement of its scan input, so a chain of odd length inverts between ``scan_in`` and ``scan_out``. To shift, the tester holds ``scan_mode`` at 1 and both resets high, sets ``scan_en`` to 1 and drives both clocks at 10 ns. ``scan_mode`` holds the synchronized resets inactive. Unloading the longest chain takes 2,340 shifts. ``scan_chains.txt`` gives the order of every chain, position 0 taking ``scan_in``. In functional mode ``scan_mode`` and ``scan_en`` must be 0.
 
-``scan_en`` drives the SE pin of every scan flop and clock gate (35,556 pins) through a buffer tree. Shift mode times it as an input of both clocks with the 2.5 ns budget, so the tester may turn it between shift and capture as it drives any other input. Each domain's SE pins are timed against their own clock. The launch on the other clock is bounded like a crossing, by 10 ns without clock latency, and has no hold check. The stand-alone ``vtx_shift_*.sdc`` files keep both delays on ``scan_en``, the second with ``-add_delay``, and a top that times shift mode must keep both.
+``scan_en`` drives the SE pin of every scan flop and clock gate (35,556 pins) through a buffer tree. Shift mode times it as an input of both clocks with the 2.5 ns budget, so the tester may turn it between shift and capture as it drives any other input. Each domain's SE pins are timed against their own clock. Every path from ``scan_en`` is also bounded by 10 ns from the port, without clock latency, and the launch on the other clock has no hold check. The stand-alone ``vtx_shift_*.sdc`` files keep both delays on ``scan_en``, the second with ``-add_delay``, and a top that times shift mode must keep both.
 
 Open items
 ----------

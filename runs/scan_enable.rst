@@ -6,7 +6,7 @@ Shift timing of scan_en
 Fix
 ---
 
-Shift mode now holds only ``scan_mode`` and the two resets. ``scan_en`` is an input of both clocks with the shift budget of the specification, 2.5 ns maximum and 0 minimum from each clock's mean arrival, so each domain's SE pins are timed against their own clock. Its launch on the other clock would otherwise fall under the crossing bound of 714 ps, which the port budget alone exceeds. It is bounded like a crossing instead, by 10 ns without clock latency, and has no hold check. The flow's timer times the D and SI pins of the scan flops at 10 ns with either file, so no other shift figure moved.
+Shift mode now holds only ``scan_mode`` and the two resets. ``scan_en`` is an input of both clocks with the shift budget of the specification, 2.5 ns maximum and 0 minimum from each clock's mean arrival, so each domain's SE pins are timed against their own clock. Its launch on the other clock would otherwise fall under the crossing bound of 714 ps, which the port budget alone exceeds. Every path from ``scan_en`` is therefore bounded by the 10 ns test period from the port, its input delay included and clock latency left out, and the launch on the other clock has no hold check. A first version wrote that bound from each clock through the port, which sign-off's exceptions check found to match no path, since the port is where the paths start (commit "Bound scan_en's paths from the port, not through it"). The flow's timer times the D and SI pins of the scan flops at 10 ns with either file, so no other shift figure moved.
 
 ``make slack`` writes a ``scan_en`` line for each shift session and check, with the worst slack through the port, the SE pins that have a slack and those that have none. It fails unless setup at SS and hold at FF time every SE pin, and when the lines are missing. The hand-off comparison of the stand-alone shift SDCs requires ``scan_en`` to have a setup and a hold slack with both files.
 

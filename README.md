@@ -1,12 +1,23 @@
 # vtx: virtio-net transmit engine
 
-`vtx` takes transmit doorbells for 256 split virtqueues, walks their descriptor chains, reads frame data over a 512-bit AXI4 master, strips the virtio-net header, inserts the partial checksum and sends whole frames on a 512-bit AXI4-Stream, writing used, packed shadow and dirty-bitmap entries for each frame. It is closed flat on ASAP7 cut to seven metal layers at 1.4 GHz, with three transmit lanes and 32 SRAM macros.
+`vtx` takes transmit doorbells for 256 split virtqueues, walks their descriptor chains, reads frame data over a 512-bit AXI4 master, strips the virtio-net header, inserts the partial checksum and sends whole frames on a 512-bit AXI4-Stream, writing used, packed shadow and dirty-bitmap entries for each frame. It is closed flat on ASAP7 cut to seven metal layers at 1.4 GHz. Two designs are built from the same RTL, each with its lane count in a configuration header (config/), its own flow settings (flow/DESIGN.mk) and sign-off configuration (signoff/DESIGN.toml):
+
+| Design | Lanes | Macros | Outline (um) | Status |
+|---|---|---|---|---|
+| `vtx` (default) | 3 | 32 | 387.72 x 193.86 | release 1.0, signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair"; inputs changed since, listed below |
+| `vtx4` | 4 | 38 | 412.56 x 206.28 | first full pass, run 4A at commit "Give vtx4's sign-off the bump feed points of its own outline": SIGNOFF FAIL on `electrical` alone, fixed since, not yet signed off |
+
+`make DESIGN=vtx4 ...` builds, checks, signs off and hands off the four-lane design, and `vtx` is the default.
+
+## vtx, release 1.0
 
 **Release 1.0 is signed off.** Run M, `make signoff` from a clean clone with an empty build folder at commit "Centre the macro clock buffers on their channel's strap pair", rebuilt every stage to GDS with the ECO, gave SIGNOFF PASS with 28 checks passed in one whole run, and every project check passed after it (runs/closing.rst). Two items stay open in signoff/pending, neither of them a failed sign-off check.
 
-![routed layout, run M](runs/routed.png)
+![floorplan of vtx, run M: macros, notch, pin strips and straps](runs/layout_vtx.png)
 
-Every figure below is from run M at that commit unless the row says otherwise. Later commits change documents, run records, the survivor proofs in tests/mutants and the wording of the rows in signoff/pending, and after those the hold repair of the flow (runs/port_hold.rst), whose layouts have not had a whole sign-off.
+The picture is drawn by `make floorplan-picture` from run M's final DEF, and runs/routed.png shows the routing.
+
+Every figure below is from run M at that commit unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -16,7 +27,7 @@ Every figure below is from run M at that commit unless the row says otherwise. L
 | Core clock, setup at SS, 714 ps, 21 ps uncertainty | >= 0 | +21.8 ps (sign-off), +15.4 ps (slack script) | sign-off `slack`, `make slack` |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | +7.4 ps at FF, +20.4 ps at SS (sign-off); +7.6 and +20.6 ps (slack script) | sign-off `slack`, `make slack` |
 | Register clock | 250 MHz, asynchronous | timed at 4.0 ns, worst `clk_reg` setup at SS +1,818 ps; the crossings check passed on all 91 crossings | sign-off `slack`, `crossings` |
-| Scan shift mode | 100 MHz | setup +466.0 ps at SS, hold +7.4 ps at FF (sign-off); `scan_en` timed into all 35,556 SE pins, +5078.6 ps setup at SS and +40.1 ps hold at FF (slack script, run S); 16 of 16 chains shift | sign-off `slack`, `make slack`, `make scan-shift` |
+| Scan shift mode | 100 MHz | setup +466.0 ps at SS, hold +7.4 ps at FF (sign-off); `scan_en` timed into all 35,556 SE pins, +4833.2 ps setup at SS and +45.8 ps hold at FF (slack script on the test command's layout, see below); 16 of 16 chains shift | sign-off `slack`, `make slack`, `make scan-shift` |
 | Port budgets | AXI4 285 ps, doorbell 320 ps, stream 357 ps, register port 1.8 ns | every port timed against the mean clock arrival with its budget; port skew 14.2 ps; output setup +76.5 ps at SS | sign-off port audit (`clocks`, `sdc`, `constrained`, `exceptions`) |
 | Placed setup at SS, ideal clocks | >= -36 ps | +12.3 ps | placement stage |
 | Outline | 2:1 box, notch of 40% x 50% at top right | 387.72 x 193.86 um, ratio 2.000, notch from (232.632, 96.93) um | `make check-floorplan`, hand-off abstract |
@@ -27,7 +38,7 @@ Every figure below is from run M at that commit unless the row says otherwise. L
 | Strap shares | M7 <= 30%, M6 <= 20% of tracks | M7 20.2%, M6 10.7% | `make check-straps` |
 | GDS layers | no M8, M9, V7 or V8 shape | none | `make check-gds` |
 | Static IR drop, macros at 1.5 and 3 mW | <= 2.5% a rail | VDD 2.00%, VSS 2.42% (estimates: the macros' power is the specified figure) | sign-off `ir` |
-| Macro count | 38 in the plan | 32 at three lanes (Sizing) | `make check-floorplan` |
+| Macro count | 38 in the plan | 32 at three lanes; 38 in `vtx4` | `make check-floorplan` |
 | Placed cells | about 78,000 (ceiling 156,000) | 152,343 final, 122,634 synthesized without buffers and ties | sign-off `placement`, `size` |
 | Coverage | >= 90% of lines and branches | 99.91%, 99.91% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the second draw (seed 2) 25 of 30 and 17 of 20, listed | sign-off `mutants`; seed 2 by `--only mutants --seed 2` at the closing commit (runs/signoff/seed2_run_m.log) |
@@ -44,7 +55,48 @@ Open, with their figures in signoff/pending:
 - `mutants-lane`: the lane is kept out of the mutant draw, because sign-off's mutants check reads the lane's variable-position byte store as zero and then fails the workload run with no mutant on. This is a tool limit, seen again with sign-off 1.6d on two machines (runs/signoff/lane_trial.log). The bench's `chains` run stands in, with checksums at odd and even `csum_start` and buffers at odd alignment.
 - `mutants-seed2`: a second mutant draw catches 25 of 30, one under its bar. Of its two survivors that no bench test can reach, the avail one is proved to change no output and the dirty logger's to change none under AXI4 read order (tests/mutants), but the check's own proof still counts both.
 
-Placed cells are about twice the plan's 78,000 and the macro count is 32 against 38, because the plan's four lanes did not fit the sign-off machine (runs/sizing.rst).
+Placed cells are about twice the plan's 78,000 at three lanes, and 174,637 at four (runs/sizing.rst, doc/plan.rst, Size).
+
+### Inputs of vtx changed since release 1.0
+
+`vtx` must be signed off again before its next release, because these build inputs changed after run M. None has had a whole sign-off on `vtx` yet.
+
+- The package reads `LANES` (still 3) from config/vtx, and the flow and sign-off settings that both designs share moved to flow/common.mk and signoff/common.toml. At commit "Build the four-lane derivative vtx4 from the same RTL" the rebuilt netlist and placed layout were byte for byte run M's.
+- Hold repair: the repairs before routing aim just under the uncertainty, the route estimates load the extraction rules, and hold from the data inputs is repaired in the routed ECO alone in two passes. On `vtx` this takes `m_axi_bvalid` to `u_wrpath.b_id[5]` from four hold buffers to two and the hold buffers from 13,146 to 7,241. The slack script reads +10.6 ps of setup at SS and +6.3 ps of hold at FF, and sign-off's `slack` check alone +23.2 and +4.7 ps (runs/port_hold.rst, run R). The `port-hold-buffers` row is closed.
+- Shift mode times `scan_en` as an input of both clocks with its 2.5 ns budget, and `make slack` fails unless all 35,556 SE pins are timed at SS and FF (runs/scan_enable.rst). The hand-off's stand-alone shift SDCs carry it.
+- The ECO buffers any port again that meets logic directly. It buffers none on `vtx`.
+- The pin script's comment on `clk_core` was corrected; the pin stays.
+
+## vtx4, the four-lane derivative
+
+![floorplan of vtx4, run 4A](runs/layout_vtx4.png)
+
+Run 4A, `make DESIGN=vtx4 signoff` from a clean clone at commit "Give vtx4's sign-off the bump feed points of its own outline", built the first four-lane layout on the outline derived from its first synthesis: W = 412.56 um, H = 206.28 um, die 85,102.9 um2, a 66,002 um2 L-shaped core at 61.83% starting utilization, with the notch at the top right 40% of the width and 50% of the height (doc/floorplan.rst, Four lanes). Its whole sign-off gave **SIGNOFF FAIL vtx4: 27 passed, failed electrical**, on one port whose buffer the placement's repair had removed. The ECO now buffers such ports again. The record is runs/vtx4.rst. Figures are from run 4A unless the row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Stream throughput | >= 35.8 B/cycle | 42.3 | sign-off `goals` |
+| Merge efficiency | >= 0.98 | 62.5 / 62.5 = 1.000 | sign-off `goals` |
+| Doorbell to first descriptor read | <= 6 cycles | 6 | sign-off `goals` |
+| Setup at SS, `func` | >= 0 | +16.8 ps (sign-off), +13.7 ps (slack script) | sign-off `slack`, `make slack` |
+| Hold at FF | >= 0 | +7.0 ps (sign-off), +7.3 ps (slack script) | sign-off `slack`, `make slack` |
+| Scan shift mode | 100 MHz | setup +370.6 ps at SS (sign-off); 16 of 16 chains shift | sign-off `slack`, `make scan-shift` |
+| Port budgets | as `vtx` | passed; port skew 20.5 ps | sign-off port audit |
+| Placed setup at SS, ideal clocks | >= -36 ps | +12.7 ps | placement stage |
+| Outline | 2:1, notch 40% x 50% | 412.56 x 206.28 um, ratio 2.000; no outline goal in the limits yet | `make check-floorplan` |
+| Static IR drop | <= 2.5% a rail | VDD 2.05%, VSS 2.24% (estimates) | sign-off `ir` |
+| SLVT share | <= 28% | 11.4% of 174,637 final cells | `make check-floorplan` |
+| Strap shares | M7 <= 30%, M6 <= 20% | M7 20.2%, M6 10.7% | `make check-straps` |
+| Macros | 38 | 38, R0 or MY, 18 mirrored pairs | `make check-floorplan` |
+| Cells | ceiling 156,000 | 140,179 synthesized, 174,637 final | sign-off `size`, `placement` |
+| Coverage, mutants | as `vtx` | 99.91% and 99.91%; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
+| DRC, LVS, router | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
+| Port buffers | every port buffered | `reg_wdata[25]` unbuffered in run 4A; buffered by the ECO since | sign-off `electrical` |
+| Equivalence, four-state, GDS layers | as `vtx` | proved in 31 s; 19 of 19 known; no M8, M9, V7 or V8 | `make equiv`, `make xprop`, `make check-gds` |
+| Power, `workload` at TT | none | 151.9 mW, macros 58.8 mW (estimate) | sign-off `power` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, `electrical` failed; 141 min at three jobs, 29.7 GB | run 4A |
+
+Closed for `vtx4`: sizing, outline, floorplan with 38 macros, placement within the period, routing to GDS with no violation, setup and hold in both modes, IR drop, DRC, LVS and every project check. Open: a whole sign-off of the layout with the later fixes (listed as `vtx4:electrical` in signoff/pending), its hand-off views, and the outline goal, which joins its limits once the outline is locked. The whole sign-off of `vtx4` needs about 30 GB and runs three jobs at a time (runs/sizing.rst).
 
 **RTL freeze** is at commit "Count every read error and run a second flush for a request made during one". From there an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
