@@ -52,7 +52,7 @@ Closed: every unit at three lanes, the bench, setup and hold in both modes at bo
 
 Open, with their figures in signoff/pending:
 
-- `mutants-lane`: the lane is kept out of the mutant draw, because sign-off's mutants check reads the lane's variable-position byte store as zero and then fails the workload run with no mutant on. This is a tool limit, seen again with sign-off 1.6d on two machines (runs/signoff/lane_trial.log). The bench's `chains` run stands in, with checksums at odd and even `csum_start` and buffers at odd alignment.
+- `mutants-lane`: the lane is kept out of the mutant draw, because sign-off's mutants check reads the lane's variable-position byte store as zero and then fails the workload run with no mutant on. This is a tool limit, seen again with sign-off 1.6d on three machines (runs/signoff/lane_trial.log). The bench's `chains` run stands in, with checksums at odd and even `csum_start` and buffers at odd alignment.
 - `mutants-seed2`: a second mutant draw catches 25 of 30, one under its bar. Of its two survivors that no bench test can reach, the avail one is proved to change no output and the dirty logger's to change none under AXI4 read order (tests/mutants), but the check's own proof still counts both.
 
 Placed cells are about twice the plan's 78,000 at three lanes, and 174,637 at four (runs/sizing.rst, doc/plan.rst, Size).
@@ -100,4 +100,4 @@ Closed for `vtx4`: sizing, outline, floorplan with 38 macros, placement within t
 
 **RTL freeze** is at commit "Count every read error and run a second flush for a request made during one". From there an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Test command: `make test` (CI). From a clean clone at commit "Give the hand-off notes the figures of run M's layout" it passed all nine steps in 21 minutes at eight threads. It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through detailed routing, the ECO and the final layout, slack in both modes and corners, the equivalence proof, early sign-off on the placed layout, and the floorplan, scan shift, four-state, GDS layer and strap checks. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the layout and runs the whole sign-off and the project's own checks (about 90 minutes at eight threads), and `make handoff` writes the hand-off views. Documents are in doc/ (doc/release_1.0.rst for this release, doc/integration.rst for chip integration), run records in runs/.
+Test command: `make test` (CI). From a clean clone at commit "List vtx4's electrical failure of run 4A as pending until a whole run of the repaired layout", with an empty HOME and `build/` linked to an empty folder, `.ci/run` passed all 18 steps, nine for each design, in 28 minutes, with `vtx` at eight threads and `vtx4` at seven side by side. For each design it runs the flow through detailed routing, the ECO and the final layout, slack in both modes and corners (with every SE pin timed from `scan_en` in shift mode), the equivalence proof, early sign-off on the placed layout, and the floorplan, scan shift, four-state, GDS layer and strap checks; sign-off's lock, design and bench checks run for both designs, and its coverage and mutants checks for `vtx`. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the layout and runs the whole sign-off and the project's own checks (about 90 minutes at eight threads), and `make handoff` writes the hand-off views. Documents are in doc/ (doc/release_1.0.rst for this release, doc/integration.rst for chip integration), run records in runs/.
