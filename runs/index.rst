@@ -216,3 +216,42 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - not read
      - Shift timing of scan_en
+
+Four lanes
+----------
+
+The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206.28 um, with seven threads for the flow. The columns are those above. Their records are in Four-lane first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 4A
+     - clean clone at commit "Give vtx4's sign-off the bump feed points of its own outline"
+     - GDS, whole sign-off (SIGNOFF FAIL, ``electrical``)
+     - +13.7, sign-off +16.8
+     - 0
+     - +7.3, sign-off +7.0
+     - 0
+     - 0
+     - 43,915 (final)
+     - Four-lane first pass
+   * - 4B
+     - the test command's clean clone at commit "List vtx4's electrical failure of run 4A as pending until a whole run of the repaired layout", with the port buffers, the input-port hold repair and the shift timing of ``scan_en``
+     - GDS, hand-off, whole sign-off (SIGNOFF PASS)
+     - +6.6, sign-off +18.6
+     - 0
+     - +6.4, sign-off +2.2
+     - 0
+     - 0
+     - 43,475 (route)
+     - Four-lane first pass, run 4B

@@ -111,4 +111,95 @@ The drop is the figure that the review of the plan feared, and it passed: VSS re
 
 The one failure is a port without a buffer. The placement's timing repair removed the input buffer of ``reg_wdata[25]`` (the stage's log counts 5,379 buffers removed), so the port drove an AO32 directly. The ECO now buffers any signal port again whose net reaches a cell other than a buffer, inverter or tie cell, in both of its rounds (commit "Buffer again in the ECO any port that meets logic directly"). On this layout it buffers that one port, and the slack script's figures stay +13.7 ps of setup at SS and +7.3 ps of hold at FF. The row ``vtx4:electrical`` in signoff/pending stays until a whole sign-off reads the repaired layout.
 
-What did not run: a whole sign-off of ``vtx4`` after the changes that followed run 4A (the port buffers, the hold repair of the input ports and the shift timing of ``scan_en``), and the hand-off views of ``vtx4``.
+What did not run on run 4A's layout: a whole sign-off after the changes that followed it (the port buffers, the hold repair of the input ports and the shift timing of ``scan_en``), and the hand-off views. Run 4B below did both.
+
+Run 4B
+------
+
+Run 4B is the ``vtx4`` half of the test command from a clean clone at commit "List vtx4's electrical failure of run 4A as pending until a whole run of the repaired layout", run by ``.ci/run`` with an empty HOME and ``build/`` linked to an empty folder, seven threads for ``vtx4`` beside eight for ``vtx``. It carries the changes made after run 4A: the ECO buffers ports again, hold from the data inputs is repaired in the routed ECO alone, and shift mode times ``scan_en``. The hand-off views and the whole sign-off were then run on its final layout in the same clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement (ideal clocks, estimated wires)
+     - setup +12.7 ps at SS
+   * - global route
+     - 368 tracks over capacity on 360 edges, no edge short of tracks; 43,475 um2 of cells and macros
+   * - detailed route
+     - 0 violations
+   * - ECO
+     - hold at FF from -46.0 to +6.4 ps, one port buffered again, 1,552 cells new, resized or moved, 2,194 nets routed again; the second hold pass and the setup round changed nothing
+   * - final
+     - 167,890 cells, SLVT 10.0%
+
+The slack script on the final layout reads, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+     - ``scan_en``, setup at SS and hold at FF
+   * - ``func``
+     - +6.6
+     - +6.4
+     -
+   * - ``shift``
+     - +368.9
+     - +6.4
+     - +4,603.3 and +28.9, all 40,999 SE pins timed
+
+The worst setup path at SS runs inside lane 1, from ``slot_prep[1]`` to ``next_insert``; the worst hold path at FF again runs between two bits of lane 1's arrival register through the scan chain. Every step of the test command passed on this layout, for both designs.
+
+The hand-off views were written by ``make DESIGN=vtx4 handoff`` (four threads) and read back, and every check passed (runs/signoff/run_4b_handoff.log; figures in Integration, Four-lane derivative).
+
+The floorplan picture drawn from this run's final DEF (``make DESIGN=vtx4 floorplan-picture``) is byte for byte run 4A's, and runs/routed_vtx4.png is now this run's route stage picture.
+
+Whole sign-off of run 4B
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=vtx4 NUM_CORES=7 signoff`` in the same clone, three jobs at a time and nothing else on the machine, gave **SIGNOFF PASS vtx4: 28 passed** in 9,797 s with a peak of 28.8 GB after 55 minutes (runs/signoff/run_4b_whole.log), at commit "Take vtx4:electrical off the pending list: the repaired layout passes electrical, and sign-off fails a row with nothing under it", whose changes after the layout's commit are records only. The project's own checks all passed after it: slack as above, the floorplan check (38 macros, 18 mirrored pairs, SLVT 10.0% of 167,890 final cells), scan shift through all 16 chains, 19 of 19 control outputs known, no M8, M9, V7 or V8, strap shares M7 20.2% and M6 10.8%, and the equivalence proof of the final netlist in 34 s.
+
+Its first start carried the row ``vtx4:electrical`` in signoff/pending, written for run 4A's failure. After 62 minutes ``electrical`` had passed every item and failed only that row, because sign-off fails a pending row with nothing under it, so the run was stopped, the row was removed and the sign-off started again (runs/signoff/run_4b_first_start.log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 4B
+     - run 4A
+   * - setup at SS, ``func``
+     - +18.6 ps
+     - +16.8 ps
+   * - hold at FF
+     - +2.2 ps, ``m_axi_rdata[471]`` to ``u_rdpath.r_data[471]``
+     - +7.0 ps
+   * - setup at SS, ``shift``
+     - +370.5 ps
+     - +370.6 ps
+   * - IR drop, VDD and VSS
+     - 1.96%, 2.22%
+     - 2.05%, 2.24%
+   * - power, ``workload`` at TT
+     - 150.5 mW, macros 58.8 mW
+     - 151.9 mW, macros 58.8 mW
+   * - clock skew, port skew
+     - 36 ps, 11 ps
+     - 38 ps, 20 ps
+   * - coverage, mutants, control
+     - 99.91% and 99.91%; 28 of 30 and 19 of 20
+     - 99.91% and 99.91%; 28 of 30 and 19 of 20
+   * - final cells, cell area
+     - 167,890, 27,201 um2
+     - 174,637, 27,771 um2
+   * - timed endpoints
+     - 215,737, the SE pins now among them
+     - 174,738
+   * - DRC, LVS, router
+     - 0, clean, 0
+     - 0, clean, 0
+
+Hold at FF is met by 2.2 ps, on an AXI4 read-data input, where run 4A kept 7.0 ps. Hold from the data inputs is now repaired in the routed ECO alone, on extracted wires, which adds fewer buffers on those ports; the slack script reads +6.4 ps on the same layout, 4.2 ps above sign-off. This is met, but thin: the sign-off command's notes on closing (asap7) found hold inside a block 4 to 6 ps worse in flat timing at a top than alone, so the read-data ports' hold must be checked again in the chip's timing (Integration, Four-lane derivative). The worst SS hold path runs along the scan chain inside the avail unit, +15.6 ps.
