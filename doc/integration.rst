@@ -183,10 +183,23 @@ Every SDFH flop stores the complement of its scan input, so a chain of odd lengt
 
 ``scan_en`` drives the SE pin of every scan flop and clock gate (35,556 pins) through a buffer tree. Shift mode times it as an input of both clocks with the 2.5 ns budget, so the tester may turn it between shift and capture as it drives any other input. Each domain's SE pins are timed against their own clock. Every path from ``scan_en`` is also bounded by 10 ns from the port, without clock latency, and the launch on the other clock has no hold check. The stand-alone ``vtx_shift_*.sdc`` files keep both delays on ``scan_en``, the second with ``-add_delay``, and a top that times shift mode must keep both.
 
+Four-lane derivative
+--------------------
+
+``make DESIGN=vtx4 handoff`` writes the same views of ``vtx4`` into ``build/vtx4/handoff``, under the same file names and with the same top cell, ``vtx``, and reads them back with the same checks. Everything above holds for ``vtx4`` except the following, whose figures are from run 4B (runs/signoff/run_4b_handoff.log).
+
+- The die is 412.56 x 206.28 um, and the notch takes the top-right corner from (247.536, 103.14) to (412.56, 206.28) um, again 40% of the width and 50% of the height. The 2,007 signal pins keep their names, edges and order. Each supply has 76 strap shapes on M7.
+- The mean clock arrival at the registers is later, so the stand-alone SDC files of ``vtx`` do not serve ``vtx4``: ``clk_core`` arrives between 297.5 and 348.2 ps at SS and between 188.1 and 219.4 ps at FF, and ``clk_reg`` between 112.3 and 131.8 ps at SS and between 63.1 and 73.1 ps at FF.
+- The stand-alone files lack up to 33.2 ps of the mode files' clock path credit at SS and 20.0 ps at FF.
+- Read into a one-instance top, the models give setup slacks at SS from 6.6 ps below to 106.7 ps above the layout's, the upper end at ``rst_core_n``, and hold slacks at FF from 0.8 ps below to 6.2 ps above.
+- On ``clk_core``, chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 2,699 flops each and invert, and chains 2, 4, 6, 8, 10, 12 and 14 hold 2,698 and do not. Chain 15 on ``clk_reg`` holds 85 flops and inverts. Unloading the longest chain takes 2,699 shifts, and ``scan_en`` reaches 40,999 SE pins.
+- Hold at FF is met by only 2.2 ps at the worst AXI4 read-data input (``m_axi_rdata[471]``, sign-off, run 4B). Check the read-data ports' hold in the chip's flat timing, which may read a few ps worse than the block alone.
+- The 38 macros are counted at 58.5 mW. The drop of 1.96% on VDD and 2.22% on VSS (run 4B, an estimate) assumes the same bump grid from the same origin as for ``vtx``, with the bump feed points written from the four-lane layout.
+
 Open items
 ----------
 
-- The figures above are from run M, the closing run, at commit "Centre the macro clock buffers on their channel's strap pair".
+- The figures above are from run M, the closing run, at commit "Centre the macro clock buffers on their channel's strap pair", and those of the four-lane derivative from run 4B.
 - Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
 - The stand-alone SDC lacks the clock path credit of the mode files, up to 24.6 ps at SS, on the pessimistic side.
 - The timing models hold no reset bound and no shift mode.
