@@ -5,7 +5,7 @@
 | Design | Lanes | Macros | Outline (um) | Status |
 |---|---|---|---|---|
 | `vtx` (default) | 3 | 32 | 387.72 x 193.86 | release 1.0, signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair"; inputs changed since, listed below |
-| `vtx4` | 4 | 38 | 412.56 x 206.28 | first full pass, run 4A at commit "Give vtx4's sign-off the bump feed points of its own outline": SIGNOFF FAIL on `electrical` alone, fixed since, not yet signed off |
+| `vtx4` | 4 | 38 | 412.56 x 206.28 | SIGNOFF PASS in run 4B at commit "Take vtx4:electrical off the pending list: the repaired layout passes electrical, and sign-off fails a row with nothing under it" (layout built at commit "List vtx4's electrical failure of run 4A as pending until a whole run of the repaired layout"); hand-off views written and read back; no outline goal in its limits yet, no release |
 
 `make DESIGN=vtx4 ...` builds, checks, signs off and hands off the four-lane design, and `vtx` is the default.
 
@@ -69,34 +69,36 @@ Placed cells are about twice the plan's 78,000 at three lanes, and 174,637 at fo
 
 ## vtx4, the four-lane derivative
 
-![floorplan of vtx4, run 4A](runs/layout_vtx4.png)
+![floorplan of vtx4, run 4B](runs/layout_vtx4.png)
 
-Run 4A, `make DESIGN=vtx4 signoff` from a clean clone at commit "Give vtx4's sign-off the bump feed points of its own outline", built the first four-lane layout on the outline derived from its first synthesis: W = 412.56 um, H = 206.28 um, die 85,102.9 um2, a 66,002 um2 L-shaped core at 61.83% starting utilization, with the notch at the top right 40% of the width and 50% of the height (doc/floorplan.rst, Four lanes). Its whole sign-off gave **SIGNOFF FAIL vtx4: 27 passed, failed electrical**, on one port whose buffer the placement's repair had removed. The ECO now buffers such ports again. The record is runs/vtx4.rst. Figures are from run 4A unless the row says otherwise.
+`vtx4` is the same RTL at `LANES` = 4 with 38 macros, on the outline derived from its first synthesis: W = 412.56 um, H = 206.28 um, die 85,102.9 um2, a 66,002 um2 L-shaped core at 61.83% starting utilization, with the notch at the top right 40% of the width and 50% of the height (doc/floorplan.rst, Four lanes).
+
+Run 4A, its first full pass, gave SIGNOFF FAIL on one unbuffered port (`electrical`), which the ECO now buffers. **Run 4B is signed off**: the test command's layout from a clean clone at commit "List vtx4's electrical failure of run 4A as pending until a whole run of the repaired layout", with the port buffers, the input-port hold repair and the shift timing of `scan_en`, then `make DESIGN=vtx4 signoff` in that clone at commit "Take vtx4:electrical off the pending list: the repaired layout passes electrical, and sign-off fails a row with nothing under it", gave **SIGNOFF PASS vtx4: 28 passed** in one whole run, and every project check passed after it. `make DESIGN=vtx4 handoff` wrote its hand-off views and every read-back check passed (doc/integration.rst, Four-lane derivative). The records are runs/vtx4.rst and runs/index.rst, Four lanes. Figures are from run 4B unless the row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Stream throughput | >= 35.8 B/cycle | 42.3 | sign-off `goals` |
 | Merge efficiency | >= 0.98 | 62.5 / 62.5 = 1.000 | sign-off `goals` |
 | Doorbell to first descriptor read | <= 6 cycles | 6 | sign-off `goals` |
-| Setup at SS, `func` | >= 0 | +16.8 ps (sign-off), +13.7 ps (slack script) | sign-off `slack`, `make slack` |
-| Hold at FF | >= 0 | +7.0 ps (sign-off), +7.3 ps (slack script) | sign-off `slack`, `make slack` |
-| Scan shift mode | 100 MHz | setup +370.6 ps at SS (sign-off); 16 of 16 chains shift | sign-off `slack`, `make scan-shift` |
-| Port budgets | as `vtx` | passed; port skew 20.5 ps | sign-off port audit |
+| Setup at SS, `func` | >= 0 | +18.6 ps (sign-off), +6.6 ps (slack script) | sign-off `slack`, `make slack` |
+| Hold at FF | >= 0 | +2.2 ps at `m_axi_rdata[471]` (sign-off), +6.4 ps (slack script); thin, see below | sign-off `slack`, `make slack` |
+| Scan shift mode | 100 MHz | setup +370.5 ps at SS (sign-off); `scan_en` into all 40,999 SE pins +4,603.3 ps setup at SS and +28.9 ps hold at FF (slack script); 16 of 16 chains shift | sign-off `slack`, `make slack`, `make scan-shift` |
+| Port budgets | as `vtx` | passed; port skew 11.2 ps | sign-off port audit |
 | Placed setup at SS, ideal clocks | >= -36 ps | +12.7 ps | placement stage |
 | Outline | 2:1, notch 40% x 50% | 412.56 x 206.28 um, ratio 2.000; no outline goal in the limits yet | `make check-floorplan` |
-| Static IR drop | <= 2.5% a rail | VDD 2.05%, VSS 2.24% (estimates) | sign-off `ir` |
-| SLVT share | <= 28% | 11.4% of 174,637 final cells | `make check-floorplan` |
-| Strap shares | M7 <= 30%, M6 <= 20% | M7 20.2%, M6 10.7% | `make check-straps` |
+| Static IR drop | <= 2.5% a rail | VDD 1.96%, VSS 2.22% (estimates) | sign-off `ir` |
+| SLVT share | <= 28% | 10.0% of 167,890 final cells | `make check-floorplan` |
+| Strap shares | M7 <= 30%, M6 <= 20% | M7 20.2%, M6 10.8% | `make check-straps` |
 | Macros | 38 | 38, R0 or MY, 18 mirrored pairs | `make check-floorplan` |
-| Cells | ceiling 156,000 | 140,179 synthesized, 174,637 final | sign-off `size`, `placement` |
+| Cells | ceiling 156,000 | 140,179 synthesized, 167,890 final | sign-off `size`, `placement` |
 | Coverage, mutants | as `vtx` | 99.91% and 99.91%; 28 of 30 and 19 of 20 | sign-off `coverage`, `mutants` |
 | DRC, LVS, router | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
-| Port buffers | every port buffered | `reg_wdata[25]` unbuffered in run 4A; buffered by the ECO since | sign-off `electrical` |
-| Equivalence, four-state, GDS layers | as `vtx` | proved in 31 s; 19 of 19 known; no M8, M9, V7 or V8 | `make equiv`, `make xprop`, `make check-gds` |
-| Power, `workload` at TT | none | 151.9 mW, macros 58.8 mW (estimate) | sign-off `power` |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, `electrical` failed; 141 min at three jobs, 29.7 GB | run 4A |
+| Port buffers | every port buffered | passed (run 4A: `reg_wdata[25]` unbuffered) | sign-off `electrical` |
+| Equivalence, four-state, GDS layers | as `vtx` | proved in 34 s; 19 of 19 known; no M8, M9, V7 or V8 | `make equiv`, `make xprop`, `make check-gds` |
+| Power, `workload` at TT | none | 150.5 mW, macros 58.8 mW (estimate) | sign-off `power` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed in one run; 163 min at three jobs, 28.8 GB peak | run 4B |
 
-Closed for `vtx4`: sizing, outline, floorplan with 38 macros, placement within the period, routing to GDS with no violation, setup and hold in both modes, IR drop, DRC, LVS and every project check. Open: a whole sign-off of the layout with the later fixes (listed as `vtx4:electrical` in signoff/pending), its hand-off views, and the outline goal, which joins its limits once the outline is locked. The whole sign-off of `vtx4` needs about 30 GB and runs three jobs at a time (runs/sizing.rst).
+Closed for `vtx4`: sizing, outline, floorplan with 38 macros, placement within the period, routing to GDS with no violation, setup and hold in both modes at both corners, IR drop, DRC, LVS, the whole sign-off, every project check and the hand-off views. Open: the outline goal, which joins its limits once the outline is locked, and with it release 1.1, which is not cut. Hold at FF is met by 2.2 ps at an AXI4 read-data input, which is thin for a chip whose flat timing may read a few ps worse; the hand-off notes ask for that check at the top. The same two items as for `vtx` stay in signoff/pending (`mutants-lane`, `mutants-seed2`), since both designs share the RTL and the bench. The whole sign-off of `vtx4` needs about 30 GB and runs three jobs at a time (runs/sizing.rst).
 
 **RTL freeze** is at commit "Count every read error and run a second flush for a request made during one". From there an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
