@@ -144,9 +144,14 @@ route: cts
 # Hold from the data inputs is repaired here alone. A pass can't see the
 # routes of its own buffers, and on vtx the first pass left +6.3 ps on its
 # estimate and -8.7 ps once they were routed, so a second pass repairs what
-# the first left.
+# the first left. Each pass times the layout on parasitics extracted as
+# sign-off extracts them (flow/extract.tcl), and reads those that the pass
+# before it extracted from the same layout.
+EXTRACT_INPUTS = flow/extract.tcl flow/extract_run.tcl
+export EXTRACT_EXE = openroad
+export EXTRACT_TCL = $(CURDIR)/flow/extract.tcl
 ECO_INPUTS = $(RESULTS)/5_route_pre_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/pre_global_route.tcl $(ROUTE_ESTIMATES_TCL) \
-	constraints/vtx_func.sdc
+	constraints/vtx_func.sdc $(EXTRACT_INPUTS)
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.done,\
@@ -155,9 +160,11 @@ eco: route
 			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_again CORNERS=fast \
 			ECO_CHECK=hold ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_4_eco_hold_again ECO_HOLD_MARGIN=5 \
+			ECO_BEFORE_SPEF=$(abspath $(RESULTS))/5_4_eco_hold_after.spef \
 			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_setup CORNERS=slow \
 			ECO_CHECK=setup ECO_INPUT=5_4_eco_hold_again ECO_OUTPUT=5_5_eco_setup ECO_SETUP_MARGIN=5 \
+			ECO_BEFORE_SPEF=$(abspath $(RESULTS))/5_4_eco_hold_again_after.spef \
 			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc > /dev/null && \
 		for step in 5_4_eco_hold 5_4_eco_hold_again 5_5_eco_setup; do \
 			[ -e $(REPORTS)/$${step}_drc.rpt ] && [ ! -s $(REPORTS)/$${step}_drc.rpt ] || \
@@ -170,12 +177,16 @@ eco: route
 
 # FINAL
 # The final report writes 6_final.def, the netlist and the SPEF, and KLayout
-# merges the GDS from the seven-layer views.
-FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_SETTINGS)
+# merges the GDS from the seven-layer views. The SPEF is then extracted again
+# from 6_final.def as sign-off extracts it, so that the slack script and the
+# hand-off views read sign-off's parasitics.
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_SETTINGS) flow/final_extract.tcl $(EXTRACT_INPUTS)
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,\
-		$(FLOW) do-finish do-gds)
+		$(FLOW) do-finish do-gds && \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_extract.tcl RUN_LOG_NAME_STEM=6_extract > /dev/null && \
+		grep '^extract:' $(BUILD)/logs/asap7/$(DESIGN)/base/6_extract.log)
 
 # FLOORPLAN PICTURE
 # Macros by group, the notch, the pin strips and the M6 and M7 straps of the
@@ -314,6 +325,21 @@ fanout: final
 		FANOUT_SDC=$(CURDIR)/constraints/vtx_func.sdc FANOUT_REPORT=$(abspath $(BUILD))/fanout_paths.txt > $(BUILD)/fanout.log 2>&1 || \
 		{ tail -20 $(BUILD)/fanout.log; false; }
 	@$(PYTHON_EXE) scripts/fanout_summary.py $(BUILD)/fanout_paths.txt $(RESULTS)/6_final.def | tee $(BUILD)/fanout.txt
+
+# HOLD TRACE
+# The worst hold endpoints at FF in func on the final layout, with their
+# paths, timed on TRACE_SPEF: the flow's SPEF by default, or sign-off's
+# (build/DESIGN/signoff/parasitics/FF.spef) to compare the two path by path.
+.PHONY: trace-hold
+TRACE_SPEF ?= $(RESULTS)/6_final.spef
+TRACE_COUNT ?= 20
+
+trace-hold: final
+	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/trace_hold.tcl RUN_LOG_NAME_STEM=7_trace_hold CORNERS=fast VTX_SCAN_FREE=0 \
+		TRACE_SPEF=$(abspath $(TRACE_SPEF)) TRACE_SDC=$(CURDIR)/constraints/vtx_func.sdc TRACE_COUNT=$(TRACE_COUNT) \
+		TRACE_REPORT=$(abspath $(BUILD))/trace_hold.txt > $(BUILD)/trace_hold.log 2>&1 || \
+		{ tail -20 $(BUILD)/trace_hold.log; false; }
+	@cat $(BUILD)/trace_hold.txt
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.

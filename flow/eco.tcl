@@ -13,12 +13,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # EXTRACTED PARASITICS
+# Extracted as sign-off does, by OpenROAD with the platform's via
+# resistances: the router's own extraction read hold at FF up to 4 ps better
+# than sign-off on the same layout, so the repair stopped short of the margin
+# that it was given. A pass whose layout the previous pass extracted last
+# reads that SPEF (ECO_BEFORE_SPEF).
+source [file join [file dirname [file normalize [info script]]] extract_run.tcl]
 proc eco_extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
+    set spef $::env(RESULTS_DIR)/$name.spef
+    if {[string match *_before $name] && [info exists ::env(ECO_BEFORE_SPEF)] && $::env(ECO_BEFORE_SPEF) ne ""} {
+        file copy -force $::env(ECO_BEFORE_SPEF) $spef
+        puts "eco: parasitics of the layout read from $::env(ECO_BEFORE_SPEF)"
+    } else {
+        signoff_extract $spef
+    }
     foreach scene [sta::scenes] {
-        read_spef -corner [$scene name] $::env(RESULTS_DIR)/$name.spef
+        read_spef -corner [$scene name] $spef
     }
 }
 
@@ -136,7 +146,13 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-eco_extract $::env(ECO_OUTPUT)_after
+# A pass that changed nothing keeps the parasitics that it read.
+if {$changed == 0} {
+    file copy -force $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_before.spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_after.spef
+    puts "eco: nothing changed, parasitics kept"
+} else {
+    eco_extract $::env(ECO_OUTPUT)_after
+}
 eco_slack after $corner $check $flag
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
