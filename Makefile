@@ -317,14 +317,24 @@ slack: final
 
 # FAN-OUT
 # The worst setup path at SS of each hop of the read-data fan-out and of each
-# lane's path to the merge, on the final layout, with the distance it spans.
-.PHONY: fanout
+# lane's path to the merge, with the distance it spans: `fanout` on the final
+# layout, `fanout-placed` on the placed one with ideal clocks, as a floorplan
+# is judged.
+.PHONY: fanout fanout-placed
+# Arguments: layout, its DEF, name of the outputs.
+define fanout_report
+	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_fanout.tcl RUN_LOG_NAME_STEM=7_$(3) CORNERS=slow VTX_SCAN_FREE=0 \
+		FANOUT_LAYOUT=$(1) FANOUT_SDC=$(CURDIR)/constraints/vtx_func.sdc \
+		FANOUT_REPORT=$(abspath $(BUILD))/$(3)_paths.txt > $(BUILD)/$(3).log 2>&1 || \
+		{ tail -20 $(BUILD)/$(3).log; false; }
+	@$(PYTHON_EXE) scripts/fanout_summary.py $(BUILD)/$(3)_paths.txt $(2) | tee $(BUILD)/$(3).txt
+endef
 
 fanout: final
-	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_fanout.tcl RUN_LOG_NAME_STEM=7_fanout CORNERS=slow VTX_SCAN_FREE=0 \
-		FANOUT_SDC=$(CURDIR)/constraints/vtx_func.sdc FANOUT_REPORT=$(abspath $(BUILD))/fanout_paths.txt > $(BUILD)/fanout.log 2>&1 || \
-		{ tail -20 $(BUILD)/fanout.log; false; }
-	@$(PYTHON_EXE) scripts/fanout_summary.py $(BUILD)/fanout_paths.txt $(RESULTS)/6_final.def | tee $(BUILD)/fanout.txt
+	$(call fanout_report,6_final,$(RESULTS)/6_final.def,fanout)
+
+fanout-placed: place
+	$(call fanout_report,3_place,$(BUILD)/placed.def,fanout_placed)
 
 # HOLD TRACE
 # The worst hold endpoints at FF in func on the final layout, with their

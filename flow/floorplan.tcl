@@ -62,12 +62,21 @@ set ram_pair [expr {2 * $ram_width + $channel}]
 set width_upper [expr {($margin + 6 * $regfile_pair + $ram_pair + 6 * $back + $notch_margin + 2.0) / 0.6}]
 set width_lower [expr {($gap + 3 * $ram_pair + 2 * $back + $margin + 1.0) / 0.4}]
 
-# The avail macro stands between the two lane rows. Above the lower right's
-# row, the commit staging pair hangs from the notch margin and leaves its
-# channel a mouth below.
-set height_lanes [expr {2 * ($margin + $regfile_height) + $avail_height + 2 * $gap}]
+# The avail macro stands between the two lane rows (AVAIL_PLACE middle), or
+# in the south row next to the queue context, over the pin strip and below
+# the notch margin (AVAIL_PLACE context). Above the lower right's row, the
+# commit staging pair hangs from the notch margin and leaves its channel a
+# mouth below.
 set height_lower [expr {2 * ($margin + $ram_height + $mouth + $regfile_height + $notch_margin)}]
-set width_for_macros [expr {max($width_upper, $width_lower, 2 * $height_lanes, 2 * $height_lower)}]
+if {[info exists ::env(AVAIL_PLACE)] && $::env(AVAIL_PLACE) eq "context"} {
+    set width_upper [expr {$width_upper + ($avail_width + $back) / 0.6}]
+    set height_lanes [expr {2 * ($margin + $regfile_height) + $gap}]
+    set height_avail [expr {2 * ($margin + $::env(PIN_STRIP) + $avail_height + $notch_margin)}]
+} else {
+    set height_lanes [expr {2 * ($margin + $regfile_height) + $avail_height + 2 * $gap}]
+    set height_avail 0.0
+}
+set width_for_macros [expr {max($width_upper, $width_lower, 2 * $height_lanes, 2 * $height_lower, 2 * $height_avail)}]
 
 # SNAP
 # W is a multiple of 1.08 um, so H, 0.5 H and 0.6 W fall on the 0.27 um rows

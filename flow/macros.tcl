@@ -148,19 +148,31 @@ set lane_end $x
 # the strip that holds the doorbell, register and scan pins. The doorbell, the
 # registers, the walk and the commit all reach them from there.
 set context_y [expr {$margin + $strip}]
-put_pair [dict get $macros {context 0}] [dict get $macros {context 1}] $lane_end $context_y $channel $back
+set context_end [put_pair [dict get $macros {context 0}] [dict get $macros {context 1}] $lane_end $context_y $channel $back]
 set context_top [expr {$context_y + 2 * $ram_height + $gap}]
 put_pair [dict get $macros {context 2}] [dict get $macros {context 3}] $lane_end [expr {$context_top - $ram_height}] $channel $back
 lappend channels [dict get $macros {context 0}] [dict get $macros {context 1}]
 lappend channels [dict get $macros {context 2}] [dict get $macros {context 3}]
 
 # AVAIL PREFETCH
-# At 84 um it is taller than half the outline, so it stands between the lane
-# rows, across the middle. It covers the backs of the last lower lane's second
-# and third bank pairs and no channel, and its pins face east to the doorbell logic and
-# the queue context.
-set junction [expr {double([[[dict get $macros [list lane [lindex $lower_lanes end] 1 high]] getBBox] xMax]) / $dbu + $back / 2.0}]
-put [dict get $macros avail] [expr {$junction - $avail_width / 2.0}] [expr {$notch_y - $avail_height / 2.0}] MY
+# AVAIL_PLACE chooses where it stands; both places face its pins east, to the
+# doorbell logic and the queue context.
+# middle: at 84 um it is taller than half the outline's height once the lane
+#   rows are in, so it stands between the lane rows, across the middle. It
+#   covers the backs of the last lower lane's second and third bank pairs and
+#   no channel.
+# context: back to back with the lower queue-context pair, over the south pin
+#   strip, next to its own logic. The skid-to-lane routes then cross no macro
+#   between the rows.
+set avail_place [expr {[info exists ::env(AVAIL_PLACE)] ? $::env(AVAIL_PLACE) : "middle"}]
+if {$avail_place eq "middle"} {
+    set junction [expr {double([[[dict get $macros [list lane [lindex $lower_lanes end] 1 high]] getBBox] xMax]) / $dbu + $back / 2.0}]
+    put [dict get $macros avail] [expr {$junction - $avail_width / 2.0}] [expr {$notch_y - $avail_height / 2.0}] MY
+} elseif {$avail_place eq "context"} {
+    put [dict get $macros avail] $context_end $context_y MY
+} else {
+    utl::error FLW 718 "AVAIL_PLACE is $avail_place, not middle or context"
+}
 
 # WINDOW AND SHADOW STATE
 # Under the notch's horizontal edge, along the south edge of the lower right:

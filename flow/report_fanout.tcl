@@ -1,10 +1,19 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $::env(FANOUT_SDC)
-set_propagated_clock [all_clocks]
+# FANOUT_LAYOUT names the layout: 6_final with its tree and extracted SPEF,
+# or 3_place with ideal clocks and wires estimated from the placement, as the
+# placement stage judges a floorplan.
+read_db $::env(RESULTS_DIR)/$::env(FANOUT_LAYOUT).odb
+if {$::env(FANOUT_LAYOUT) eq "3_place"} {
+    read_sdc $::env(FANOUT_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(RESULTS_DIR)/$::env(FANOUT_LAYOUT).spef
+    set ::clock_tree_built 1
+    read_sdc $::env(FANOUT_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 # READ-DATA FAN-OUT AND MERGE
 # The worst setup path of each stage that the four-lane floorplan budgets:
