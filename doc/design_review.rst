@@ -190,8 +190,8 @@ Before the four-lane layout work, the Floorplan document's section on four lanes
    * - F3
      - The avail macro's reason, that its 84 um need the full height, is stale: the lower half holds 94.8 um in ``vtx`` and 101 um in ``vtx4``. Between the lane rows it sits across the skid-to-lane routes, and 196 of the 495 global-route cells over capacity lie in the 25 um pocket above it.
      - low
-     - The plan's reason is corrected. Detailed routing ends clean, so the macro stays between the rows in both designs. Moving it changes both floorplans and the released one, and is left to the next closure of ``vtx4``.
-     - global route's congestion report, the router's violation count (Runs, run 4A)
+     - The plan's reason is corrected. Detailed routing ends clean, so the macro stays between the rows in both designs. One placement of the avail macro in ``vtx4`` next to the queue context was tried at global route (run 4D, row B2 below): it cleared the pocket but moved more congestion into the lower right, so the macro stays between the rows.
+     - global route's congestion report, the router's violation count (Runs, runs 4A and 4D)
    * - F4
      - The text put ``clk_core`` at 0.46 W. It stands at 0.37 W in ``vtx4`` and at 0.20 W in ``vtx``, at the south strip's west end.
      - low
@@ -242,3 +242,28 @@ A review of release 1.0 found the four faults below. Each fix applies to both de
      - low
      - The plan's size gives both designs' lanes, macros and synthesized, placed and final cells, and Sizing records both designs' counts with the whole sign-off's time and memory.
      - doc/plan.rst (Size), runs/sizing.rst
+
+Review of run 4B
+----------------
+
+A review of run 4B, the first SIGNOFF PASS of ``vtx4``, found the two faults below. Both were settled before the release sign-offs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The routed ECO keeps 5 ps of hold at FF for flat timing at the top, but it measured that margin on the router's own extraction, and sign-off read less on the same layout: ``vtx4`` ``m_axi_rdata[471]`` to ``u_rdpath.r_data[471]`` +2.2 ps in sign-off against +6.4 ps in the slack script (run 4B), ``vtx`` +4.7 against +6.3 (run R). The 20 worst hold endpoints at FF of run 4B's layout in sign-off's parasitics, all paths from input ports, traced with the flow's timer on the router's SPEF and on sign-off's SPEF of the same layout, differ by 2.3 to 3.7 ps (2.8 on average). On ``r_data[471]`` the capture clock reaches the flop at 215.71 ps on the router's SPEF and 217.56 ps on sign-off's, and the port buffer ``input1297`` drives 1.88 fF against 1.57 fF, so the data arrives at 237.89 against 236.10 ps. Over the whole layout the router's SPEF holds 15% more capacitance and 1.7% less resistance than sign-off's, whose extraction gives the cut layers the platform's via resistances. The reference register of the port delays and the timer make the rest: with sign-off's SPEF the flow's timer reads +2.9 ps and picks ``u_walk.next_offset[6]`` at 188.26 ps, where sign-off picks a gearbox register at 187.5 ps and reads +2.2.
+     - medium
+     - The ECO and the final SPEF are extracted as sign-off extracts them (flow/extract.tcl: OpenROAD reads the routed DEF into a database, gives the cuts the platform's via resistances and extracts on one thread), so the repair aims at the figure that sign-off reads. On run 4B's layout it gives sign-off's SPEF byte for byte. The router's own SPEF stays as 6_final_router.spef. With it, both designs' ECOs end at +6.2 ps of hold at FF in the slack script, and sign-off's slack check reads +6.2 on ``vtx`` (run T) and +5.4 on ``vtx4`` (run 4C), against +4.7 and +2.2 before. The 0.8 ps left on ``vtx4`` is the port delays' reference register, which each timer picks from its own clock arrivals.
+     - ``make trace-hold``, Runs: Hold on sign-off's extraction (runs T and 4C), sign-off ``slack``
+   * - B2
+     - The design review's F3: 117 of the 300 global-route cells over capacity in run 4B's layout lie in the pocket above the avail macro, across the skid-to-lane routes.
+     - low
+     - One placement was tried (run 4D): the avail macro back to back with the lower queue-context pair, pins east to its own logic. The pocket fell from 117 cells over capacity to 9, but the lower right, between the window banks and the commit logic, rose from 155 to 320, and the whole count from 300 to 364 (362 to 424 tracks over). Placed setup at SS stayed at +12.7 ps, and the fan-out's worst hop moved from +35.5 to +34.7 ps. It does not gain, so ``vtx4`` keeps the avail macro between the rows. The trial stays reproducible with ``AVAIL_PLACE = context`` in flow/vtx4.mk.
+     - Runs: Avail macro trial (run 4D), ``make fanout-placed``, scripts/congestion_count.py

@@ -6,7 +6,7 @@
 # extract). Extracted straight after the DEF is read, the same layout gave
 # 1.5% fewer coupling capacitances. The router's own extraction gave 15% more
 # capacitance and 1.7% less resistance than sign-off's, and read hold at FF up
-# to 4 ps better (doc/design_review.rst, finding 1 of run 4B).
+# to 4 ps better (Design review, Review of run 4B, B1).
 # Environment: EXTRACT_STEP, EXTRACT_DEF, EXTRACT_ODB, EXTRACT_SPEF, TECH_LEF,
 # SC_LEF, ADDITIONAL_LEFS, PLATFORM_DIR, RCX_RULES.
 if {$::env(EXTRACT_STEP) eq "import"} {

@@ -216,11 +216,21 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - not read
      - Shift timing of scan_en
+   * - T
+     - the routed layout of the test command's clean clone at commit "List vtx4's electrical failure of run 4A...", with the ECO and the final SPEF on sign-off's extraction (commit "Extract the ECO's and the final parasitics as sign-off does..."), four threads
+     - GDS, slack script, sign-off ``slack``
+     - +11.4, sign-off +15.2
+     - 0
+     - +6.2, sign-off +6.2
+     - 0
+     - 0
+     - not read
+     - Hold on sign-off's extraction
 
 Four lanes
 ----------
 
-The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206.28 um, with seven threads for the flow. The columns are those above. Their records are in Four-lane first pass.
+The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206.28 um, with seven threads for the flow unless the row says otherwise. The columns are those above. Their records are in Four-lane first pass, Hold on sign-off's extraction and Avail macro trial.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +265,23 @@ The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206
      - 0
      - 43,475 (route)
      - Four-lane first pass, run 4B
+   * - 4C
+     - run 4B's routed layout before its ECO, with the ECO and the final SPEF on sign-off's extraction (commit "Extract the ECO's and the final parasitics as sign-off does..."), four threads
+     - GDS, slack script, sign-off ``slack``
+     - +15.0, sign-off +18.6
+     - 0
+     - +6.2, sign-off +5.4
+     - 0
+     - 0
+     - not read
+     - Hold on sign-off's extraction
+   * - 4D
+     - run 4B's synthesized netlist, with the avail macro next to the queue context (``AVAIL_PLACE = context``), six threads
+     - global route
+     - placed +12.7
+     - 0
+     - placed +11.0
+     - 0 (424 tracks over the adjusted capacity on 418 edges, against 362 on 356)
+     - not run
+     - not read
+     - Avail macro trial
