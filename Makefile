@@ -1,8 +1,9 @@
 # DESIGN
-# vtx is the released design at three lanes, vtx4 the derivative at four. Each
-# has its own description, lane count (config/DESIGN), flow settings
+# vtx4, the default, is the design at the planned four lanes and 38 macros
+# (release 1.1); vtx is release 1.0 at three lanes, built with DESIGN=vtx.
+# Each has its own description, lane count (config/DESIGN), flow settings
 # (flow/DESIGN.mk), sign-off configuration and build folder.
-DESIGN ?= vtx
+DESIGN ?= vtx4
 DESIGNS = vtx vtx4
 DESIGN_JSON = $(if $(filter vtx,$(DESIGN)),design.json,designs/$(DESIGN).json)
 DESIGN_INCLUDE = config/$(DESIGN)

@@ -16,7 +16,7 @@ removed=$(( $(wc -l < constraints/vtx_shift.sdc) - $(wc -l < "$work/constraints/
 [ $removed -eq 4 ] || fault_fail "expected to remove 4 input delays of scan_en, removed $removed"
 
 slack() {
-  make --no-print-directory slack NUM_CORES=2 SLACK_RUNS="shift:slow shift:fast" "$@"
+  make --no-print-directory slack DESIGN=vtx NUM_CORES=2 SLACK_RUNS="shift:slow shift:fast" "$@"
 }
 
 slack SLACK=$work/clean > "$work/clean.log" 2>&1
