@@ -174,12 +174,12 @@ Routing and ECO
 
 Signals and the clock route on M2 to M7. Global routing keeps more of M2 and M3 free for the detailed router's pin access (adjustments of 0.45 and 0.35, 0.20 above), repairs timing and antennas, and detailed routing must end with no violation. Hold is repaired to a margin of 10 ps after the tree and at global routing, and the ECO repairs setup to a margin of 5 ps.
 
-An ECO stage then works on the routed database with parasitics extracted from its wires. It repairs hold with the fast corner alone and setup with the slow corner alone, each in a session of its own, because the ports' reference register for the port budgets is picked from the corners loaded. Cells that were there before are locked during legalization, and only the nets of added, resized or moved cells are routed again. The router must again end with no violation. The final stage fills the rows, writes the netlist, DEF and SPEF, and merges the GDS from the seven-layer views. ``make slack`` times the final layout in both modes at both corners, one session each. In shift mode it also reads the slack from ``scan_en`` and fails unless every SE pin of the scan flops and clock gates has a setup slack at SS and a hold slack at FF.
+An ECO stage then works on the routed database with parasitics extracted from its wires as sign-off extracts them: OpenROAD reads the routed DEF, gives the cut layers the platform's via resistances and extracts with the platform's rules (``flow/extract.tcl``), since the router's own extraction read hold at FF up to 4 ps better than sign-off (Runs, Hold on sign-off's extraction). It repairs hold with the fast corner alone and setup with the slow corner alone, each in a session of its own, because the ports' reference register for the port budgets is picked from the corners loaded. Cells that were there before are locked during legalization, and only the nets of added, resized or moved cells are routed again. The router must again end with no violation. The final stage fills the rows, writes the netlist and DEF, extracts the SPEF from the DEF in the same way, and merges the GDS from the seven-layer views. ``make slack`` times the final layout in both modes at both corners, one session each. In shift mode it also reads the slack from ``scan_en`` and fails unless every SE pin of the scan flops and clock gates has a setup slack at SS and a hold slack at FF.
 
 Four lanes
 ----------
 
-The four-lane derivative ``vtx4`` is the same RTL with ``LANES`` = 4 and 38 macros. It uses the scripts above unchanged, because they take the lane count from the netlist. Only its outline differs (``flow/vtx4.mk``).
+The four-lane derivative ``vtx4`` is the same RTL with ``LANES`` = 4 and 38 macros. It uses the scripts above unchanged, because they take the lane count from the netlist. Only its outline differs (``flow/vtx4.mk``). The avail macro stands between the lane rows in both designs. ``AVAIL_PLACE = context`` in a design's settings puts it back to back with the lower queue-context pair instead; tried on ``vtx4``, that freed the pocket above the macro but doubled the crowding in the lower right at global route, so it is not used (Runs, Avail macro trial).
 
 Outline
 ~~~~~~~
