@@ -341,6 +341,7 @@ fanout-placed: place
 # The worst hold endpoints at FF in func on the final layout, with their
 # paths, timed on TRACE_SPEF: the flow's SPEF by default, or sign-off's
 # (build/DESIGN/signoff/parasitics/FF.spef) to compare the two path by path.
+# It also gives the worst hold slack through each interface's ports.
 .PHONY: trace-hold
 TRACE_SPEF ?= $(RESULTS)/6_final.spef
 TRACE_COUNT ?= 20
@@ -350,7 +351,7 @@ trace-hold: final
 		TRACE_SPEF=$(abspath $(TRACE_SPEF)) TRACE_SDC=$(CURDIR)/constraints/vtx_func.sdc TRACE_COUNT=$(TRACE_COUNT) \
 		TRACE_REPORT=$(abspath $(BUILD))/trace_hold.txt > $(BUILD)/trace_hold.log 2>&1 || \
 		{ tail -20 $(BUILD)/trace_hold.log; false; }
-	@cat $(BUILD)/trace_hold.txt
+	@cat $(BUILD)/trace_hold.txt $(BUILD)/trace_hold.txt.ports
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, in a folder of its own.

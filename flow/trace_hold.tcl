@@ -19,3 +19,44 @@ foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoi
 close $channel
 report_checks -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew cap} -digits 3 > $::env(TRACE_REPORT).paths
+
+# PORT HOLD MARGINS
+# The worst hold slack through the ports of each interface, inputs and
+# outputs apart, for the hand-off notes: the margin that the chip's flat
+# timing may spend at each edge.
+set interfaces {
+    {AXI4 read data and response} {m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_arready}
+    {AXI4 write response and ready} {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp*}
+    {AXI4 read address} {m_axi_arvalid m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_rready}
+    {AXI4 write address and data} {m_axi_awvalid m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_wvalid m_axi_wdata* m_axi_wstrb* m_axi_wlast m_axi_bready}
+    {stream} {tx_axis_*}
+    {doorbell} {db_*}
+    {register port} {reg_*}
+    {scan} {scan_in* scan_out*}
+}
+set channel [open $::env(TRACE_REPORT).ports w]
+foreach {name patterns} $interfaces {
+    foreach direction {input output} {
+        set worst ""
+        set worst_port ""
+        set timed 0
+        foreach port [get_ports -quiet $patterns] {
+            if {[get_property $port direction] ne $direction} {
+                continue
+            }
+            set slack [get_property $port slack_min]
+            if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                continue
+            }
+            incr timed
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_port [get_full_name $port]
+            }
+        }
+        if {$timed > 0} {
+            puts $channel [format "%-32s %-6s %4d ports timed, worst hold %8.3f ps at %s" $name $direction $timed $worst $worst_port]
+        }
+    }
+}
+close $channel
