@@ -11,5 +11,6 @@ vtx
    floorplan
    testbench
    integration
+   release_1.1
    release_1.0
    design_review

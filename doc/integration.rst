@@ -1,7 +1,9 @@
 Integration
 ===========
 
-``vtx`` is handed to chip integration as a hard block. ``make handoff`` writes its views into ``build/vtx/handoff`` from the final layout and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
+Each design is handed to chip integration as a hard block with the top cell ``vtx``. ``make handoff`` writes the views of the default design, ``vtx4`` (release 1.1, four lanes, 38 macros), into ``build/vtx4/handoff``, and ``make DESIGN=vtx handoff`` those of ``vtx`` (release 1.0, three lanes) into ``build/vtx/handoff``, each from its final layout, and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
+
+The views, the clocks and budgets, the way the stand-alone constraints and the models are made, the power grid and the scan procedure are the same for both designs, and the sections below give them with ``vtx``'s figures from run M. Section vtx4, release 1.1 gives every figure of ``vtx4`` from its release run, run 4E, and what the chip must check in its flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +19,7 @@ Integration
    * - Timing models
      - ``vtx_slow.lib`` and ``vtx_fast.lib``, functional mode, each written in a session of its own corner
    * - Netlist and parasitics
-     - ``vtx.v`` and ``vtx.spef`` (one set of extraction rules serves both corners)
+     - ``vtx.v`` and ``vtx.spef``, extracted as sign-off extracts (one set of extraction rules serves both corners)
    * - Constraints
      - ``vtx_func_slow.sdc``, ``vtx_func_fast.sdc``, ``vtx_shift_slow.sdc`` and ``vtx_shift_fast.sdc``, stand-alone
    * - Scan
@@ -183,24 +185,123 @@ Every SDFH flop stores the complement of its scan input, so a chain of odd lengt
 
 ``scan_en`` drives the SE pin of every scan flop and clock gate (35,556 pins) through a buffer tree. Shift mode times it as an input of both clocks with the 2.5 ns budget, so the tester may turn it between shift and capture as it drives any other input. Each domain's SE pins are timed against their own clock. Every path from ``scan_en`` is also bounded by 10 ns from the port, without clock latency, and the launch on the other clock has no hold check. The stand-alone ``vtx_shift_*.sdc`` files keep both delays on ``scan_en``, the second with ``-add_delay``, and a top that times shift mode must keep both.
 
-Four-lane derivative
---------------------
+vtx4, release 1.1
+-----------------
 
-``make DESIGN=vtx4 handoff`` writes the same views of ``vtx4`` into ``build/vtx4/handoff``, under the same file names and with the same top cell, ``vtx``, and reads them back with the same checks. Everything above holds for ``vtx4`` except the following, whose figures are from run 4B (runs/signoff/run_4b_handoff.log).
+``make handoff`` (``DESIGN=vtx4``) writes the views of ``vtx4`` into ``build/vtx4/handoff``, under the same file names and with the same top cell, ``vtx``, and reads them back with the same checks. The figures here are from run 4E, the release run at commit "Offer a second place for the avail macro (AVAIL_PLACE = context) and report the fan-out on the placed layout" (Runs, Release sign-off of vtx4; runs/signoff/run_4e_handoff.log). Every read-back check passed.
 
-- The die is 412.56 x 206.28 um, and the notch takes the top-right corner from (247.536, 103.14) to (412.56, 206.28) um, again 40% of the width and 50% of the height. The 2,007 signal pins keep their names, edges and order. Each supply has 76 strap shapes on M7.
-- The mean clock arrival at the registers is later, so the stand-alone SDC files of ``vtx`` do not serve ``vtx4``: ``clk_core`` arrives between 297.5 and 348.2 ps at SS and between 188.1 and 219.4 ps at FF, and ``clk_reg`` between 112.3 and 131.8 ps at SS and between 63.1 and 73.1 ps at FF.
-- The stand-alone files lack up to 33.2 ps of the mode files' clock path credit at SS and 20.0 ps at FF.
-- Read into a one-instance top, the models give setup slacks at SS from 6.6 ps below to 106.7 ps above the layout's, the upper end at ``rst_core_n``, and hold slacks at FF from 0.8 ps below to 6.2 ps above.
-- On ``clk_core``, chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 2,699 flops each and invert, and chains 2, 4, 6, 8, 10, 12 and 14 hold 2,698 and do not. Chain 15 on ``clk_reg`` holds 85 flops and inverts. Unloading the longest chain takes 2,699 shifts, and ``scan_en`` reaches 40,999 SE pins.
-- Hold at FF is met by only 2.2 ps at the worst AXI4 read-data input (``m_axi_rdata[471]``, sign-off, run 4B). Check the read-data ports' hold in the chip's flat timing, which may read a few ps worse than the block alone.
-- The 38 macros are counted at 58.5 mW. The drop of 1.96% on VDD and 2.22% on VSS (run 4B, an estimate) assumes the same bump grid from the same origin as for ``vtx``, with the bump feed points written from the four-lane layout.
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 412.56 x 206.28 um, 85,102.9 um2, with its origin at the lower left. The notch takes the top-right corner from (247.536, 103.14) to (412.56, 206.28) um, 40% of the width and 50% of the height, and belongs to the host-DMA block. As for ``vtx``, it holds no row, cell, strap or wire of the block, the abstract leaves it open on every layer, and the notch pins stand 0.144 um back from its edges. The pins keep ``vtx``'s names, layers, edges and order; their places are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+     - Pin centres
+   * - West
+     - M4, M6
+     - 583
+     - y = 36.972 to 169.308 um
+   * - South
+     - M5, M7
+     - 144
+     - x = 153.804 to 246.160 um
+   * - Notch vertical edge, x = 247.536 um
+     - M4, M6
+     - 607
+     - y = 104.316 to 204.060 um
+   * - Notch horizontal edge, y = 103.14 um
+     - M3, M5
+     - 673
+     - x = 248.733 to 410.301 um
+
+``clk_core`` stands first on the south edge, at x = 153.804 um (0.37 of the width). The supply pins ``VDD`` and ``VSS`` are the M7 straps, 76 shapes each.
+
+Clock arrivals and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers is later than in ``vtx``, so ``vtx``'s stand-alone SDC files do not serve ``vtx4``. Its own fold these arrivals into the port delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early, late
+     - ``clk_reg`` early, late
+   * - SS (``*_slow.sdc``)
+     - 297.089, 350.543 ps
+     - 113.597, 133.305 ps
+   * - FF (``*_fast.sdc``)
+     - 189.699, 220.638 ps
+     - 64.063, 73.785 ps
+
+For example, the AXI4 read inputs carry ``-max 635.543`` (285 + 350.543) and ``-min 297.089`` in ``vtx_func_slow.sdc``. Timed without common path pessimism removal, every port gives the same slack with the stand-alone file as with the mode file. With it, the stand-alone file lacks up to 31.0 ps of the mode file's clock path credit at SS and up to 30.3 ps of setup and 24.9 ps of hold at FF, and is never higher. Both shift files time ``scan_en``: setup +4,674.6 ps at SS and hold +25.2 ps at FF stand-alone.
+
+Read into a one-instance top with the stand-alone SDC, the timing models give setup slacks at SS from 8.3 ps below (``reg_wdata[22]``) to 106.7 ps above (``rst_core_n``) the layout's, and hold slacks at FF from 1.0 ps below (``reg_addr[11]``) to 7.9 ps above (``scan_in[7]``).
+
+Port hold margins
+~~~~~~~~~~~~~~~~~
+
+Sign-off reads hold at FF +5.4 ps at its worst, at ``m_axi_rdata[427]``, and setup at SS +18.6 ps, on the block alone. The worst hold slack through each interface's ports at FF, by the flow's timer on the final SPEF (runs/signoff/run_4e_trace_hold.txt), is below; that timer reads the worst port 0.8 ps above sign-off, because it picks the port delays' reference register from its own clock arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+   * - AXI4 read data and response, ``m_axi_arready``
+     - +6.2 ps (sign-off +5.4 ps)
+     -
+   * - AXI4 read address, ``m_axi_rready``
+     -
+     - +50.0 ps
+   * - AXI4 write response, ``m_axi_awready``, ``m_axi_wready``
+     - +7.3 ps
+     -
+   * - AXI4 write address and data, ``m_axi_bready``
+     -
+     - +24.6 ps
+   * - AXI4-Stream
+     - +13.3 ps
+     - +19.4 ps
+   * - Doorbell
+     - +8.7 ps
+     - +63.3 ps
+   * - Register port
+     - +6.5 ps
+     - +76.9 ps
+   * - Scan
+     - +7.9 ps
+     - +40.6 ps
+
+The routed ECO keeps 5 ps of hold at FF above the 8 ps uncertainty on the parasitics that sign-off extracts, for the flat timing of the chip.
+
+What the chip must check in flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF at the AXI4 read-data, AXI4 write-response, register and doorbell inputs, whose margins in the block alone are 5.4 to 8.7 ps. The sign-off command's notes on closing (asap7) found hold inside a block 4 to 6 ps worse in flat timing at a top than alone. Time them with the netlist and SPEF of the block, both corners one session each, against the host-DMA block's and the register master's registers.
+- The clock arrivals above: the top's tree must deliver ``clk_core`` and ``clk_reg`` so that the registers that talk to the block are balanced to its mean arrival, or the budgets shift by the difference.
+- The 714 ps bound on ``rst_core_n`` and ``rst_reg_n`` from the top's reset source, which the models do not carry.
+- Shift mode, with ``vtx_shift_*.sdc`` on the netlist and SPEF, since the models hold functional mode only.
+- IR drop, if the block does not sit on the bump grid assumed below.
+
+Power and scan
+~~~~~~~~~~~~~~
+
+For the drop, the 38 macros are counted at the specified 58.5 mW; sign-off's ``workload`` power at TT is 150.6 mW, 58.8 mW of it in the macros. The drop of 1.98% on VDD and 2.22% on VSS (an estimate) assumes the same bump grid from the same origin as for ``vtx``, with the bump feed points written from the four-lane layout.
+
+On ``clk_core``, chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 2,699 flops each and invert, and chains 2, 4, 6, 8, 10, 12 and 14 hold 2,698 and do not. Chain 15 on ``clk_reg`` holds 85 flops and inverts. Unloading the longest chain takes 2,699 shifts, and ``scan_en`` reaches 40,999 SE pins.
 
 Open items
 ----------
 
-- The figures above are from run M, the closing run, at commit "Centre the macro clock buffers on their channel's strap pair", and those of the four-lane derivative from run 4B.
+- The figures of ``vtx`` are from run M, the closing run of release 1.0, at commit "Centre the macro clock buffers on their channel's strap pair", and those of ``vtx4`` from run 4E, the release run of release 1.1.
 - Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
 - The stand-alone SDC lacks the clock path credit of the mode files, up to 24.6 ps at SS, on the pessimistic side.
 - The timing models hold no reset bound and no shift mode.
-- signoff/pending lists two items: the lane kept out of the mutant draw (a tool limit) and the second mutant draw at 25 of 30 against its bar of 26. Run M's layout also carries hold buffers beyond the need on the AXI4 input ports, with setup met (+43.0 ps at SS on the worst of them). The flow now repairs hold from the data inputs on extracted wires alone (run record Hold buffers on the input ports), and its layouts have not had a whole sign-off.
+- signoff/pending lists two items: the lane kept out of the mutant draw (a tool limit) and the second mutant draw at 25 of 30 against its bar of 26. Run M's layout also carries hold buffers beyond the need on the AXI4 input ports, with setup met (+43.0 ps at SS on the worst of them). The flow now repairs hold from the data inputs on extracted wires alone (Runs, Hold buffers on the input ports) and times the ECO on sign-off's extraction; ``vtx``'s layouts from it have not had a whole sign-off.

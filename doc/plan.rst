@@ -1,7 +1,7 @@
 Plan
 ====
 
-``vtx`` is the virtio-net transmit engine of the DPU network-emulation tile, one for each 400 GbE port. It takes doorbells for 256 split virtqueues, prefetches their avail-ring heads, walks each descriptor chain into a shared window and reads the frame data from host memory over a 512-bit AXI4 master. Each transmit lane reorders the read data in its staging buffer, strips the 12-byte virtio-net header, inserts the partial checksum and passes whole frames to the merge, which drives the 512-bit AXI4-Stream to the switch pipeline. For each frame the block writes a used entry for the guest, a packed-format copy into the hypervisor's shadow ring and the used index, and marks the guest pages that it wrote in a dirty bitmap. It is closed flat on ASAP7 cut to seven metal layers (M1 to M7), at 1.4 GHz. Two designs are built from the same RTL: ``vtx`` at three lanes, with 32 SRAM macros and 152,343 cells in its final layout, and ``vtx4`` at the four lanes of the plan, with 38 macros and 174,637 cells (see Size).
+``vtx`` is the virtio-net transmit engine of the DPU network-emulation tile, one for each 400 GbE port. It takes doorbells for 256 split virtqueues, prefetches their avail-ring heads, walks each descriptor chain into a shared window and reads the frame data from host memory over a 512-bit AXI4 master. Each transmit lane reorders the read data in its staging buffer, strips the 12-byte virtio-net header, inserts the partial checksum and passes whole frames to the merge, which drives the 512-bit AXI4-Stream to the switch pipeline. For each frame the block writes a used entry for the guest, a packed-format copy into the hypervisor's shadow ring and the used index, and marks the guest pages that it wrote in a dirty bitmap. It is closed flat on ASAP7 cut to seven metal layers (M1 to M7), at 1.4 GHz. Two designs are built from the same RTL: ``vtx`` at three lanes, with 32 SRAM macros and 152,343 cells in its final layout, and ``vtx4`` at the four lanes of the plan, with 38 macros and 168,037 cells in the final layout of its release run (see Size).
 
 The behaviour at the ports and registers is specified in Interface, and the boundaries between units in Unit interfaces. This page gives the structure, the clocking, the floorplan and the budgets behind them.
 
@@ -335,9 +335,9 @@ Size
      - 38
      - 140,179
      - 156,394
-     - 174,637
+     - 168,037
 
-Placed cells include the scan flops, taps, port buffers and the repairs after placement, and final cells also the clock tree, hold buffers and the ECO. The counts for ``vtx`` come from run M and those for ``vtx4`` from its first pass (Runs). The plan's first estimate of 10,000 um2 of standard cells compares with 33,125 um2 synthesized at three lanes and 37,504 um2 at four, of which registers are 35,195 and 40,574 cells.
+Placed cells include the scan flops, taps, port buffers and the repairs after placement, and final cells also the clock tree, hold buffers and the ECO. The counts for ``vtx`` come from run M and those for ``vtx4`` from its release run, run 4E; its first pass, whose hold repair added more buffers, had 174,637 final cells (Runs). The plan's first estimate of 10,000 um2 of standard cells compares with 33,125 um2 synthesized at three lanes and 37,504 um2 at four, of which registers are 35,195 and 40,574 cells.
 
 The Floorplan document derives each outline from the first synthesis of its design and the heights of the macro groups.
 

@@ -230,7 +230,7 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
 Four lanes
 ----------
 
-The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206.28 um, with seven threads for the flow unless the row says otherwise. The columns are those above. Their records are in Four-lane first pass, Hold on sign-off's extraction and Avail macro trial.
+The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206.28 um, with seven threads for the flow unless the row says otherwise. The columns are those above. Their records are in Four-lane first pass, Hold on sign-off's extraction, Avail macro trial and Release sign-off of vtx4.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,13 @@ The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206
      - not run
      - not read
      - Avail macro trial
+   * - 4E
+     - clean clone at commit "Offer a second place for the avail macro (AVAIL_PLACE = context)...", ``make DESIGN=vtx4 signoff``, the release run
+     - GDS, whole sign-off (SIGNOFF PASS, 28 checks, the outline goal read), own checks passed, hand-off
+     - +15.0, sign-off +18.6 (placed +12.7)
+     - 0
+     - +6.2, sign-off +5.4
+     - 0
+     - 0
+     - 43,302 (final, from sign-off's cell area 27,211 and macros 16,091)
+     - Release sign-off of vtx4

@@ -27,17 +27,17 @@ vtx4,bench_merge_ideal_bytes_per_cycle,62.5
 vtx4,bench_stream_bytes_per_cycle,42.3
 vtx4,bench_sustain_end_ns,148914
 vtx4,bench_sustain_start_ns,142283
-vtx4,cell_area_um2,27201
+vtx4,cell_area_um2,27211.4
 vtx4,core_area_um2,82448.2
 vtx4,die_area_um2,85102.9
 vtx4,excepted_endpoints,123339
 vtx4,exceptions,15
-vtx4,hold_slack_ns,0.002169
+vtx4,hold_slack_ns,0.005423
 vtx4,max_delays_ns,10.714
 vtx4,merge_efficiency,1
 vtx4,period_ns,0.714
-vtx4,power_mw,150.525
+vtx4,power_mw,150.563
 vtx4,setup_slack_ns,0.018625
 vtx4,synth_cells,140179
 vtx4,timed_endpoints,215737
-vtx4,wire_length_um,1.64802e+06
+vtx4,wire_length_um,1.6482e+06

@@ -132,6 +132,10 @@ The three-lane choice above rested on an expected limit of about 110,000 synthes
      - 140,179
      - 163 min
      - 28.8 GB after 55 min
+   * - ``vtx4``, run 4E (3 jobs, alone on the machine)
+     - 140,179
+     - 152 min
+     - 27.5 GB after 51 min
 
-Four lanes fit the machine, but not at seven jobs beside other work, and the sign-off takes about twice as long at three jobs. The sign-off command itself holds about 15 GB, and each of its timing and power sessions 2 to 4 GB. Three jobs leave about 17 GB of the 47 for the rest, so ``make DESIGN=vtx4 signoff`` runs three jobs at a time and is best run alone. The port audit behind the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks ended last, after 141 minutes in run 4A and 163 in run 4B, and sets the run time. Run M's memory was not sampled, since the sampler came later.
+Four lanes fit the machine, but not at seven jobs beside other work, and the sign-off takes about twice as long at three jobs. The sign-off command itself holds about 15 GB, and each of its timing and power sessions 2 to 4 GB. Three jobs leave about 17 GB of the 47 for the rest, so ``make DESIGN=vtx4 signoff`` runs three jobs at a time and is best run alone. The port audit behind the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks ended last, after 141 minutes in run 4A, 163 in run 4B and 152 in run 4E, and sets the run time. Run M's memory was not sampled, since the sampler came later.
 
