@@ -115,4 +115,4 @@ Open for release 1.0: the same two rows of signoff/pending as for `vtx4` (`mutan
 
 **RTL freeze** is at commit "Count every read error and run a second flush for a request made during one". From there an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Test command: `make test` (CI). From a clean clone at commit "List vtx4's electrical failure of run 4A as pending until a whole run of the repaired layout", with an empty HOME and `build/` linked to an empty folder, `.ci/run` passed all 18 steps, nine for each design, in 28 minutes, with `vtx` at eight threads and `vtx4` at seven side by side. For each design it runs the flow through detailed routing, the ECO and the final layout, slack in both modes and corners (with every SE pin timed from `scan_en` in shift mode), the equivalence proof, early sign-off on the placed layout, and the floorplan, scan shift, four-state, GDS layer and strap checks; sign-off's lock, design and bench checks run for both designs, and its coverage and mutants checks for `vtx`. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the default design's layout and runs the whole sign-off and the project's own checks (about 2.5 hours for `vtx4` at three sign-off jobs, about 90 minutes for `vtx` at eight), and `make handoff` writes the hand-off views; `DESIGN=vtx` selects release 1.0's design. Documents are in doc/ (doc/release_1.1.rst and doc/release_1.0.rst for the releases, doc/integration.rst for chip integration), run records in runs/.
+Test command: `make test` (CI). From a clean clone at the release commit, "Release 1.1: vtx4 signed off by run 4E with its outline goal and handed off; README, release and integration notes lead with it", with an empty HOME and `build/` linked to an empty folder, `.ci/run` passed all 18 steps, nine for each design, in 23 minutes, with `vtx` at eight threads and `vtx4` at seven side by side. Its slack script read the same figures as runs T and 4E: `vtx` +11.4 ps setup at SS and +6.2 ps hold at FF, `vtx4` +15.0 and +6.2. For each design it runs the flow through detailed routing, the ECO and the final layout, slack in both modes and corners (with every SE pin timed from `scan_en` in shift mode), the equivalence proof, early sign-off on the placed layout, and the floorplan, scan shift, four-state, GDS layer and strap checks; sign-off's lock, design and bench checks run for both designs, and its coverage and mutants checks for `vtx`. It needs the installed `signoff` command, OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator and the tools listed in tools/README.rst, which also says which tool runs each step. `make signoff` rebuilds the default design's layout and runs the whole sign-off and the project's own checks (about 2.5 hours for `vtx4` at three sign-off jobs, about 90 minutes for `vtx` at eight), and `make handoff` writes the hand-off views; `DESIGN=vtx` selects release 1.0's design. Documents are in doc/ (doc/release_1.1.rst and doc/release_1.0.rst for the releases, doc/integration.rst for chip integration), run records in runs/.
