@@ -304,4 +304,4 @@ Open items
 - Macro timing and power rest on the macros' typical views, and every figure that depends on them is an estimate.
 - The stand-alone SDC lacks the clock path credit of the mode files, up to 24.6 ps at SS, on the pessimistic side.
 - The timing models hold no reset bound and no shift mode.
-- signoff/pending lists two items: the lane kept out of the mutant draw (a tool limit) and the second mutant draw at 25 of 30 against its bar of 26. Run M's layout also carries hold buffers beyond the need on the AXI4 input ports, with setup met (+43.0 ps at SS on the worst of them). The flow now repairs hold from the data inputs on extracted wires alone (Runs, Hold buffers on the input ports) and times the ECO on sign-off's extraction; ``vtx``'s layouts from it have not had a whole sign-off.
+- signoff/pending lists two items: the lane kept out of the mutant draw (a tool limit) and the second mutant draw at 25 of 30 against its bar of 26. Run M's layout also carries hold buffers beyond the need on the AXI4 input ports, with setup met (+43.0 ps at SS on the worst of them). The flow now repairs hold from the data inputs on extracted wires alone (Runs, Hold buffers on the input ports) and times the ECO on sign-off's extraction; run U signed ``vtx``'s layout from this flow off at the release 1.1 commit (Runs, Second sign-off of vtx), and its hand-off views were not written again.

@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``vtx`` is the virtio-net transmit engine at ``LANES`` = 3, closed flat on ASAP7 cut to seven metal layers at 1.4 GHz. It holds 32 SRAM macros: 18 two-clock staging memories (six a lane), four each for the descriptor window and the queue context, two for the shadow ring state, two for commit staging, one for avail prefetch and one for dirty coalescing. Three lanes give 47 bytes a cycle of output capacity against the 35.8 that the port needs. The plan's four lanes and 38 macros became three lanes because four would have come to about 126,000 cells, over the 110,000 that sign-off fits on this machine (Sizing).
 
-Since release 1.1 the default design is ``vtx4`` (Release 1.1), so ``vtx`` is built, signed off and handed off with ``DESIGN=vtx``: ``make DESIGN=vtx signoff`` and ``make DESIGN=vtx handoff``, the commands that stood as ``make signoff`` and ``make handoff`` at release 1.0. Release 1.0's own layout is that of its commit below; ``vtx`` at later commits carries the changed inputs that the README lists, until it is signed off again.
+Since release 1.1 the default design is ``vtx4`` (Release 1.1), so ``vtx`` is built, signed off and handed off with ``DESIGN=vtx``: ``make DESIGN=vtx signoff`` and ``make DESIGN=vtx handoff``, the commands that stood as ``make signoff`` and ``make handoff`` at release 1.0. Release 1.0's own layout is that of its commit below; ``vtx`` at later commits carries the changed inputs that the README lists, which run U signed off at the release 1.1 commit (Runs, Second sign-off of vtx).
 
 Sign-off
 --------

@@ -21,6 +21,8 @@ Release 1.1 carries the figures of run 4E, ``make DESIGN=vtx4 signoff`` from a c
 
 The ``goals`` check read the outline goal: 85,103 um2 against at most 85,103. Every project check passed after it, and ``make DESIGN=vtx4 handoff`` wrote the views from that layout and read each one back. Setup at SS is +18.6 ps and hold at FF +5.4 ps in sign-off, IR drop 1.98% on VDD and 2.22% on VSS, the ``workload`` power 150.6 mW at TT, coverage 99.91% of lines and branches and mutants 28 of 30 (Runs, Release sign-off of vtx4; the README's target table).
 
+``vtx`` is signed off again at the release commit: run U, ``make DESIGN=vtx signoff`` from a clean clone with an empty build folder at commit "Release 1.1: vtx4 signed off by run 4E with its outline goal and handed off; README, release and integration notes lead with it", gave ``SIGNOFF PASS vtx: 28 passed`` in 71 minutes at eight jobs (39.3 GB), with setup +15.2 ps at SS and hold +6.2 ps at FF, and every project check passed after it (Runs, Second sign-off of vtx).
+
 What changed since 1.0
 ----------------------
 
@@ -42,14 +44,13 @@ For ``vtx``: the changes above. Its RTL reads its lane count, still 3, from conf
 What was run and what was not
 -----------------------------
 
-Run for ``vtx4``: the whole sign-off from a clean clone (run 4E), every project check after it, and the hand-off with its read-back; the test command from a clean clone at the release commit (README, Test command). Before the release: sign-off's ``slack`` check on both designs' layouts with the new ECO (runs T and 4C), and the avail macro trial to global routing (run 4D).
+Run for ``vtx4``: the whole sign-off from a clean clone (run 4E), every project check after it, and the hand-off with its read-back. Run for ``vtx``: the whole sign-off from a clean clone at the release commit (run U) and every project check after it. For both: the test command from a clean clone at the release commit (README, Test command). Before the release: sign-off's ``slack`` check on both designs' layouts with the new ECO (runs T and 4C), and the avail macro trial to global routing (run 4D).
 
-Not run: ``signoff run --release``, whose release bars allow no open item; a second mutant draw on ``vtx4``; detailed routing of the avail macro trial; and the whole sign-off of ``vtx`` since its inputs changed (only its ``slack`` check, on run T: setup +15.2 ps, hold +6.2 ps). The chip's flat timing with the block is not the block's to run.
+Not run: ``signoff run --release``, whose release bars allow no open item; a second mutant draw on ``vtx4``; detailed routing of the avail macro trial; the hand-off views of ``vtx`` from run U's layout (release 1.0's views stand, from run M). The chip's flat timing with the block is not the block's to run.
 
 Open
 ----
 
-- ``vtx`` is not signed off at this commit: its whole ``make DESIGN=vtx signoff`` from a clean clone is the next step. Release 1.0's layout stays signed off at its own commit (Release 1.0).
 - ``mutants-lane`` (tool): sign-off's mutants check cannot simulate the lane's variable-position byte store, so the lane stays out of the draw; the bench's ``chains`` run stands in.
 - ``mutants-seed2``: a second mutant draw catches 25 of 30 against its bar of 26.
 - Hold at FF of ``vtx4`` is met by 5.4 ps at an AXI4 read-data input in the block alone; the chip must check the read-data, write-response, register and doorbell inputs in its flat timing (Integration, vtx4, release 1.1).

@@ -226,6 +226,16 @@ Every run below is the whole design at ``LANES`` = 3 on the seven-layer platform
      - 0
      - not read
      - Hold on sign-off's extraction
+   * - U
+     - clean clone at the release 1.1 commit ("Release 1.1: vtx4 signed off by run 4E..."), ``make DESIGN=vtx signoff``
+     - GDS, whole sign-off (SIGNOFF PASS, 28 checks), own checks passed
+     - +11.4, sign-off +15.2 (placed +12.3)
+     - 0
+     - +6.2, sign-off +6.2
+     - 0
+     - 0
+     - not read
+     - Second sign-off of vtx
 
 Four lanes
 ----------

@@ -6,20 +6,20 @@ vtx,bench_merge_ideal_bytes_per_cycle,47.262
 vtx,bench_stream_bytes_per_cycle,38.55
 vtx,bench_sustain_end_ns,149892
 vtx,bench_sustain_start_ns,142606
-vtx,cell_area_um2,24206.5
+vtx,cell_area_um2,23752.5
 vtx,core_area_um2,72669.6
 vtx,die_area_um2,75163.4
-vtx,excepted_endpoints,342
-vtx,exceptions,13
-vtx,hold_slack_ns,0.0074
-vtx,max_delays_ns,0.714
+vtx,excepted_endpoints,107010
+vtx,exceptions,15
+vtx,hold_slack_ns,0.006235
+vtx,max_delays_ns,10.714
 vtx,merge_efficiency,1.00385
 vtx,period_ns,0.714
-vtx,power_mw,131.28
-vtx,setup_slack_ns,0.021753
+vtx,power_mw,130.038
+vtx,setup_slack_ns,0.015238
 vtx,synth_cells,122944
-vtx,timed_endpoints,151366
-vtx,wire_length_um,1.43997e+06
+vtx,timed_endpoints,186922
+vtx,wire_length_um,1.44223e+06
 vtx4,bench_cycles,260281
 vtx4,bench_db_to_ar_cycles,6
 vtx4,bench_merge_bytes_per_cycle,62.5

@@ -120,6 +120,10 @@ The three-lane choice above rested on an expected limit of about 110,000 synthes
      - 122,944
      - 77 min
      - not sampled
+   * - ``vtx``, run U (8 jobs, alone on the machine)
+     - 122,944
+     - 71 min
+     - 39.3 GB after 7 min
    * - ``vtx4``, run 4A, first start (7 jobs)
      - 140,179
      - stopped after 10 min by the kernel's out-of-memory killer

@@ -5,7 +5,7 @@
 | Design | Lanes | Macros | Outline (um) | Status |
 |---|---|---|---|---|
 | `vtx4` (default) | 4 | 38 | 412.56 x 206.28 | release 1.1: SIGNOFF PASS in run 4E, `make DESIGN=vtx4 signoff` from a clean clone at commit "Offer a second place for the avail macro (AVAIL_PLACE = context) and report the fan-out on the placed layout"; hand-off views written and read back |
-| `vtx` | 3 | 32 | 387.72 x 193.86 | release 1.0: signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair"; its inputs changed since and it has not been signed off again (listed below) |
+| `vtx` | 3 | 32 | 387.72 x 193.86 | release 1.0: signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair"; signed off again with its changed inputs (listed below) by run U, `make DESIGN=vtx signoff` from a clean clone at the release 1.1 commit: SIGNOFF PASS vtx, 28 passed |
 
 `make` builds `vtx4`, the design at the requirements' planned size; `make DESIGN=vtx ...` builds, checks, signs off and hands off release 1.0's three-lane design. The release documents are doc/release_1.1.rst and doc/release_1.0.rst, chip integration is doc/integration.rst, and run records are in runs/.
 
@@ -101,9 +101,9 @@ Closed: every unit at three lanes, the bench, setup and hold in both modes at bo
 
 Open for release 1.0: the same two rows of signoff/pending as for `vtx4` (`mutants-lane` and `mutants-seed2`, above), and placed cells about twice the plan's 78,000 at three lanes (runs/sizing.rst, doc/plan.rst, Size).
 
-### Inputs of vtx changed since release 1.0
+### Inputs of vtx changed since release 1.0, signed off by run U
 
-`vtx` must be signed off again before its next release, because these build inputs changed after run M. It has not had a whole sign-off since. The test command's layout of `vtx` went through the new ECO and sign-off's `slack` check alone (run T); its whole `make DESIGN=vtx signoff` from a clean clone, about 90 minutes alone on the machine after the flow, has not been run yet, so `vtx` at this commit is not signed off.
+These build inputs of `vtx` changed after run M. **Run U signs them off**: `make DESIGN=vtx signoff` from a clean clone with `build/` linked to an empty folder at the release 1.1 commit, "Release 1.1: vtx4 signed off by run 4E with its outline goal and handed off; README, release and integration notes lead with it", gave **SIGNOFF PASS vtx: 28 passed** in one whole run, 71 minutes at eight jobs with a peak of 39.3 GB, and every project check passed after it (runs/vtx_second_signoff.rst). Its figures against run M's: setup at SS +15.2 ps (+21.8), hold at FF +6.2 ps (+7.4), shift setup +469.3 ps (+466.0), IR drop 2.00% and 2.40% (2.00%, 2.42%), power 130.0 mW (131.3), die area 75,163 um2, coverage 99.91% and 99.91%, mutants 28 of 30 and 19 of 20, 146,569 final cells (152,343). The target table above keeps run M's figures, those of release 1.0's own layout; the hand-off views of run U's layout were not written.
 
 - The package reads `LANES` (still 3) from config/vtx, and the flow and sign-off settings that both designs share moved to flow/common.mk and signoff/common.toml. At commit "Build the four-lane derivative vtx4 from the same RTL" the rebuilt netlist and placed layout were byte for byte run M's.
 - Hold repair: the repairs before routing aim just under the uncertainty, the route estimates load the extraction rules, and hold from the data inputs is repaired in the routed ECO alone in two passes. On `vtx` this takes `m_axi_bvalid` to `u_wrpath.b_id[5]` from four hold buffers to two and the hold buffers from 13,146 to 7,241 (runs/port_hold.rst, run R). The `port-hold-buffers` row is closed.
