@@ -98,8 +98,18 @@ PYTHON
 
 # HINTS
 # The synthesis hints only guide the search. Hard links spare a copy of
-# about 250 MB where both folders share a disk.
+# about 250 MB where both folders share a disk. A netlist that an ECO made
+# from two syntheses takes the other's hints as well, in
+# EQUIVALENCE_MORE_HINTS.
 cp -al "$hints" "$inputs/hints" 2>/dev/null || cp -r "$hints" "$inputs/hints" || fail "can't copy $hints"
+hint_list="'inputs/hints'"
+index=0
+for more in ${EQUIVALENCE_MORE_HINTS:-}; do
+  [ -f "$more/hints.lec" ] || fail "missing synthesis hints $more"
+  index=$((index + 1))
+  cp -al "$more" "$inputs/hints_$index" 2>/dev/null || cp -r "$more" "$inputs/hints_$index" || fail "can't copy $more"
+  hint_list="$hint_list, 'inputs/hints_$index'"
+done
 
 # JOB
 # Both resets are held for five ticks, the minimum low time of 20 ns in
@@ -107,7 +117,7 @@ cp -al "$hints" "$inputs/hints" 2>/dev/null || cp -r "$hints" "$inputs/hints" ||
 # between the registers, and fewer ticks leave registers behind the
 # synchronizers unset.
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s|@REFERENCE@|inputs/reference.v|g" -e "s|@NETLIST@|inputs/netlist.v|g" -e "s|@HINTS@|inputs/hints|g" \
+sed -e "s|@REFERENCE@|inputs/reference.v|g" -e "s|@NETLIST@|inputs/netlist.v|g" -e "s|'@HINTS@'|$hint_list|g" \
   -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@REPORT@|report.json|" -e "s|@THREADS@|$threads|" \
   "$project/tools/eqcheck_final.yml" > "$work/job.yml"
 
