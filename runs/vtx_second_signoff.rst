@@ -1,7 +1,7 @@
 Second sign-off of vtx
 ======================
 
-Run U signs ``vtx`` off again after the input changes since release 1.0 (the README lists them): ``make DESIGN=vtx signoff`` from a clean clone at the release 1.1 commit, "Release 1.1: vtx4 signed off by run 4E with its outline goal and handed off; README, release and integration notes lead with it", with ``build/`` linked to an empty folder, an empty HOME, eight threads and eight sign-off jobs, started once the test command's dry run had ended, and nothing else running on the machine.
+Run U signs ``vtx`` off again after the input changes since release 1.0 (Release 1.0, "Changes after the release", lists them): ``make DESIGN=vtx signoff`` from a clean clone at the release 1.1 commit, "Release 1.1: vtx4 signed off by run 4E with its outline goal and handed off; README, release and integration notes lead with it", with ``build/`` linked to an empty folder, an empty HOME, eight threads and eight sign-off jobs, started once the test command's dry run had ended, and nothing else running on the machine.
 
 Flow
 ----
