@@ -136,4 +136,4 @@ reason = "the counters saturate only after 2^32 events, which no run can reach w
 # MUTANTS
 [[mutants.keep]]
 module = "vtx_lane"
-reason = "tool: the mutants check writes the lane's checksum insertion (a byte store at a variable position) as an indexed part-select with a negative base, which its simulator reads as zero, so every run fails with no mutant on; the lane is simulated as written"
+reason = "tool: the mutants check writes the lane's checksum stores (rtl/vtx_lane.sv lines 951 and 954) as a part-select of the checksum byte with a negative base, which its simulator reads as if the base were 0, so the byte is stored as 0x00 and every run fails with no mutant on; the lane is simulated as written"
