@@ -235,8 +235,8 @@ Per-queue registers act on the queue named by ``QUEUE_SELECT``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x56540001
-     - block identifier and version
+     - 0x56540002
+     - block identifier and version (0x56540001 in releases 1.0 and 1.1)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -277,6 +277,11 @@ Per-queue registers act on the queue named by ``QUEUE_SELECT``.
      - RO, write clears
      - 0
      - frames sent on the stream, wrapping
+   * - 0x02C
+     - ``BYTE_COUNT``
+     - RO, write clears
+     - 0
+     - bytes sent on the stream, wrapping (release 1.2 on)
    * - 0x040
      - ``QUEUE_SELECT``
      - RW
@@ -357,6 +362,13 @@ Per-queue registers act on the queue named by ``QUEUE_SELECT``.
 
 A queue is idle when it is disabled, no avail read or used-index write of it is in flight, and every chain handed out since it was last enabled has been completed, that is ``Q_LAST_AVAIL`` equals ``Q_USED_INDEX``. The last condition is dropped for a queue that has not been enabled since reset or since it was last found idle, so software can write the two indices one after the other. Clearing ``enable`` stops the queue from taking new heads. Chains already handed to the walk are sent and completed, and held heads are discarded. Writes to ``Q_SIZE`` through ``Q_USED_INDEX`` are refused unless the queue is idle, and setting ``enable`` on a disabled queue is refused unless it is idle, so no queue-context word ever has two writers. The ``error`` bit may be cleared at any time. Writes to ``ID``, ``CONFIG`` and ``Q_SHADOW_INDEX`` are ignored.
 
+Event counters
+--------------
+
+``DROP_COUNT`` and ``ERROR_COUNT`` saturate at 0xFFFFFFFF, and ``FRAME_COUNT`` and ``BYTE_COUNT`` wrap at 2^32. ``FRAME_COUNT`` counts every beat with ``tx_axis_tlast`` that is accepted on the stream (``tx_axis_tvalid`` and ``tx_axis_tready`` high). ``BYTE_COUNT`` adds the number of set ``tx_axis_tkeep`` bits of every accepted beat, whatever its ``tlast``, so it counts the frame bytes sent, header excluded. A write of any value clears a counter. The core reset clears all four, and the register reset clears none.
+
+A beat accepted in ``clk_core`` cycle n is in ``FRAME_COUNT`` from cycle n + 3 on and in ``BYTE_COUNT`` from cycle n + 4 on. A read samples its counter in one core cycle between its request and its acknowledge, so the value returned includes every beat accepted at least four ``clk_core`` cycles before ``reg_req`` rose, and no beat accepted after ``reg_ack`` rose. A beat that meets a clear in the counter (accepted three cycles before the clear takes effect for ``FRAME_COUNT``, four for ``BYTE_COUNT``) is counted after the clear. The value after a clear therefore holds exactly the beats from one beat on, and that beat lies between four cycles before the write's ``reg_req`` and its ``reg_ack``.
+
 Where requests meet
 -------------------
 
@@ -366,3 +378,4 @@ Where requests meet
 - Two dirty marks in one bitmap word are both set. Marks may reach memory in any order relative to later guest writes, but never before the response of the write that they cover.
 - A buffer-read ID is reused only after the last beat of its previous burst. Descriptor and avail IDs are reused only after their last beat.
 - Frames of different lanes interleave on the stream at 64-byte word boundaries in any order. Frames of one lane never interleave.
+- A clear of ``FRAME_COUNT`` or ``BYTE_COUNT`` and a beat that reaches the counter in the same cycle: the beat is counted after the clear.

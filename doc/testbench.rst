@@ -109,6 +109,36 @@ Runs
 
 Every run prints ``FIGURE cycles`` and a line with the frames, completions, drops, error responses and dirty pages that it checked. The runs take ``+seed=N`` (default 1), ``+timeout_ns=N``, and ``workload`` takes ``+chains=N``. ``reset_core`` can be given ``+verilator+rand+reset+2`` for a random start state.
 
+Byte counter
+------------
+
+Release 1.2 adds ``BYTE_COUNT``. The stream sink tells the model of every beat accepted on the stream (``tx_axis_tvalid`` and ``tx_axis_tready`` high) with its time and the number of its set ``tx_axis_tkeep`` bits, whatever its ``tid`` or ``tlast``. A core reset empties this log. A clear drops the beats accepted more than four ``clk_core`` cycles before the write's ``reg_req`` rose, and the first beat that the counter still holds is then known only to lie between that point and the write's ``reg_ack``. Every read of ``BYTE_COUNT`` must equal the bytes of a run of logged beats that starts at one of those beats and ends at a cut. The cut takes in every beat accepted four cycles or more before the read's ``reg_req`` rose and no beat accepted after its ``reg_ack`` rose. A read while the stream is idle therefore has exactly one right value. After each read the model keeps only the starting beats that agree with it, so a later read cannot take another. The bench times ``reg_req`` and ``reg_ack`` at their rising edges.
+
+A clear in the cycle of an accepted beat needs a beat in every core cycle where the clear can take effect. The ``merge`` run stages one-word frames of 1 to 48 bytes (each length once, in random order, four to a queue and three queues a lane) with ``tready`` low, raises ``tready`` at a falling edge of ``clk_reg`` and requests the clear at the next one. The run fails unless every ``clk_core`` edge from four cycles before the write's ``reg_req`` to four cycles before its ``reg_ack`` carries a beat. At seed 1 that was 25 beats in 25 cycles, and seeds 2 to 7 gave the same. The twelve runs took 11.0 s of simulation together in one sign-off bench check (``workload`` 3.8 s, ``merge`` 0.3 s), against the limit of 40 s.
+
+The checks found no fault in the design. With the model one byte off, every run failed at its first ``BYTE_COUNT`` check. A design that drops the beat meeting a clear instead of counting it after the clear passed every run, because at the ports it cannot be told from a clear that took effect a cycle later. Interface, "Event counters", places the clear anywhere between the write's ``reg_req`` and its ``reg_ack``, so no bench at the ports can catch that fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - ``BYTE_COUNT`` checks
+   * - every run
+     - ``ID`` reads 0x56540002 at the start, and ``BYTE_COUNT`` is read next to ``FRAME_COUNT`` once the traffic has ended
+   * - ``workload``
+     - the end-of-run read against the bytes of every accepted beat (540,672 at seed 1), exactly
+   * - ``merge``
+     - a clear during a burst of 48 one-word frames of distinct lengths, with a beat in every cycle where the clear can take effect, then the idle read
+   * - ``regs``
+     - reset value 0, 0x02C no longer refused, a clear with the stream idle, then six reads with a clear after the third while five queues send at random ``tready``, and the idle read
+   * - ``reset_core``
+     - a read in the first cycle after each of the nine core resets must give 0
+   * - ``reset_reg``
+     - the resets wait until frames are on the stream, and a read in the first cycle after each of the five register resets must follow the read rule against the log, which no register reset empties
+   * - ``reset_both``
+     - traffic on four queues before the first reset, then a read in the first cycle after each pair of resets must give 0
+
 Results
 -------
 
@@ -163,7 +193,7 @@ The ``loops`` and ``dirty`` runs found two faults of the design against Interfac
 
 The counters' saturation (``DROP_COUNT`` and ``ERROR_COUNT`` at 2^32 events) is excluded from coverage, with its reason in the sign-off configuration. The only code left uncovered is the default arm of the register sequencer's state case in ``vtx_regs``, which no input reaches because the sequencer uses ten of the sixteen codes. It is not excluded, because an exclusion by its text would also take out the reachable default arms of that module.
 
-The mutants check simulates ``vtx_lane`` as written, with no mutant inside it. The check writes the lane's checksum insertion (a byte stored at a variable position) as an indexed part-select with a negative base, which its simulator reads as zero, so with the lane mutated every run fails with no mutant on. The lane is therefore tested by the runs but not measured by mutants.
+The mutants check simulates ``vtx_lane`` as written, with no mutant inside it. The check's front end writes the lane's two checksum stores, ``inserted[8 * check_position +: 8] = checksum[15:8]`` and the same at ``low_position`` (lines 951 and 954), as a 128-bit part-select of the checksum byte with a base of minus eight times the position. Its simulator reads that partly out-of-range select as if the base were 0, so the byte is stored as 0x00 at every position but 0, and with the lane in the draw every run fails with no mutant on. Icarus and the four-state simulator read the same Verilog as the language asks (``tests/lane_reader/select_test.sh``), and a copy of the lane as the check reads it, run beside the RTL lanes on the workload, first differs in ``inserted`` (``tests/lane_reader/compare.sh``). The lane is therefore tested by the runs but not measured by mutants.
 
 Three mutants of the first draw survive, before and after the additions below:
 

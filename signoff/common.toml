@@ -2,11 +2,6 @@
 # layout, over the default time-out of 60.
 patience = 3
 
-[files]
-synth = "$results/1_2_yosys.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
 # SEVEN-LAYER PLATFORM
 # The flow's technology LEF lacks V7, M8, V8 and M9, and the layout is held to
 # it. The cells' LEFs are the kit's, linked into the same folder.

@@ -6,6 +6,11 @@ design = "design.json"
 [vars]
 results = "build/vtx/results/asap7/vtx/base"
 
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
 # BUMP FEED POINTS
 # Written by scripts/ir_estimate.tcl (make ir-estimate, sources.toml in its
 # build folder) from the routed DEF. Each rail has a 20 um pad every 50 um,
