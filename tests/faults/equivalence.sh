@@ -22,6 +22,7 @@ cell = found.group(0).replace(f"{found.group(1)}_ASAP7_75t_", "INVx2_ASAP7_75t_"
 open(damaged, "w").write(text[:found.start()] + cell + text[found.end():])
 print(f"{found.group(3)} ({found.group(1)}) made an inverter")
 PYTHON
+damage_only "$work/damaged.v"
 
 tools/equivalence.sh "$netlist" "$hints" "$work/clean" > "$work/clean.log" 2>&1
 expect "$work/clean.log" $? PASS equivalence:

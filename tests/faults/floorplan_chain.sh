@@ -44,6 +44,7 @@ CHECK_LEFS="$lefs" FAULT_SOURCE=$def FAULT_TARGET=$work/damaged.def FAULT_FLOP=$
   openroad -exit -no_init "$work/damage.tcl" > "$work/damage.log" 2>&1
 grep -q '^opened SI ' "$work/damage.log" || fault_fail "$flop is not in $def"
 need_file "$work/damaged.def"
+damage_only "$work/damaged.def"
 
 check() {
   CHECK_LEFS="$lefs" CHECK_DEF=$1 CHECK_STAGE=placed CHECK_CONFIG=flow/common.mk CHECK_LANES=$lanes \

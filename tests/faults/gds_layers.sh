@@ -27,6 +27,7 @@ for name, cell, datatype in (("M8", top, None), ("V7", top, None), ("M9", child,
     cell.shapes(index).insert(db.Box(0, 0, 200, 200))
 layout.write(damaged)
 PYTHON
+damage_only "$work/damaged.gds"
 
 "$python" scripts/check_gds_layers.py "$gds" > "$work/clean.log" 2>&1
 status=$?

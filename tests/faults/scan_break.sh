@@ -29,6 +29,7 @@ if cell == text[start:end]:
 open(damaged, "w").write(text[:start] + cell + text[end:])
 print(f"tied SI of {name}, position {length // 2} of {length}")
 PYTHON
+damage_only "$work/damaged.v"
 
 CHECK_BUILD=$work/clean scripts/scan_shift_sim.sh "$netlist" "$chains" > "$work/clean.log" 2>&1
 expect "$work/clean.log" $? PASS "chain 5:"

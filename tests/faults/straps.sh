@@ -37,6 +37,7 @@ TCL
 CHECK_LEFS="$lefs" FAULT_SOURCE=$def FAULT_TARGET=$work/damaged.def \
   openroad -exit -no_init -threads 2 "$work/damage.tcl" > "$work/damage.log" 2>&1
 need_file "$work/damaged.def"
+damage_only "$work/damaged.def"
 
 CHECK_LEFS="$lefs" CHECK_DEF=$def openroad -exit -no_init -threads 2 scripts/check_straps.tcl > "$work/clean.log" 2>&1
 clean_status=$?

@@ -10,6 +10,7 @@ need_file "$netlist"
 sed -e 's/\.\([A-Z][A-Z0-9]*\)(tx_axis_tvalid)/.\1(tx_axis_tvalid_cut)/' \
   -e '/^\s*assign tx_axis_tvalid = /d' "$netlist" > "$work/damaged.v"
 cmp -s "$netlist" "$work/damaged.v" && fault_fail "no cell pin drives tx_axis_tvalid in $netlist"
+damage_only "$work/damaged.v"
 
 CHECK_BUILD=$work/clean scripts/check_xprop.sh "$netlist" > "$work/clean.log" 2>&1
 expect "$work/clean.log" $? PASS tx_axis_tvalid:
