@@ -160,7 +160,7 @@ Run G passed a whole sign-off on a copy of its layout, and a review of that run 
    * - G7
      - The ``mutants-lane`` row must stay only while it is true.
      - low
-     - Tried again with sign-off 1.6d and the lane in the draw, on the closing RTL and on a second machine. The workload run still fails with no mutant on (byte 0 reads 0x07 where 0x01 is expected), so the row stays. The bench's ``chains`` run stands in, with checksums at odd and even ``csum_start`` and buffers at odd alignment.
+     - Tried again with sign-off 1.6d and the lane in the draw, on the closing RTL and on a second machine. The workload run still fails with no mutant on, so the row stays. Its cause is named in Review of release 1.1, row V2. The bench's ``chains`` run stands in, with checksums at odd and even ``csum_start`` and buffers at odd alignment.
      - runs/signoff/lane_trial.log, ``chains``
 
 Review of the four-lane floorplan
@@ -267,3 +267,74 @@ A review of run 4B, the first SIGNOFF PASS of ``vtx4``, found the two faults bel
      - low
      - One placement was tried (run 4D): the avail macro back to back with the lower queue-context pair, pins east to its own logic. The pocket fell from 117 cells over capacity to 9, but the lower right, between the window banks and the commit logic, rose from 155 to 320, and the whole count from 300 to 364 (362 to 424 tracks over). Placed setup at SS stayed at +12.7 ps, and the fan-out's worst hop moved from +35.5 to +34.7 ps. It does not gain, so ``vtx4`` keeps the avail macro between the rows. The trial stays reproducible with ``AVAIL_PLACE = context`` in flow/vtx4.mk.
      - Runs: Avail macro trial (run 4D), ``make fanout-placed``, scripts/congestion_count.py
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 found the three faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The README held 17,500 characters, two pictures, two target tables and two change lists, where a short README with one picture and one table is asked for.
+     - medium
+     - The README now holds the released design's picture and target table, what is closed and open, the commits and runs behind the figures and the test command, in about 6,000 characters. ``vtx``'s release 1.0 table, its changed inputs and the run details moved to Release 1.0 and Release 1.1.
+     - README
+   * - V2
+     - The ``mutants-lane`` row named a symptom (the check reads the lane's byte store as zero) and no statement. In the workload run with the lane in the draw, frame byte 603 of queue 3, the checksum's high byte at row position 11, reads 0x00 where 0x1e is expected.
+     - medium
+     - No RTL change, because the statements are legal and stay in range. The check's front end writes the stores ``inserted[8 * check_position +: 8] = checksum[15:8]`` and ``inserted[8 * low_position +: 8] = checksum[7:0]`` (``vtx_lane`` lines 951 and 954) as a 128-bit part-select of the checksum byte with a base of minus eight times the position. Its simulator reads that partly out-of-range select as if the base were 0, while Icarus and the four-state simulator keep the in-range bits, as the language asks. ``inserted`` is written before either store in the same block, and both positions are 4 bits wide, so no store leaves the 128-bit row. The row stays as 'tool:' with the statements named. A store at each of the 16 constant positions in a loop reads alike in all three simulators and would let the lane join the draw in a later RTL release.
+     - ``tests/lane_reader/compare.sh`` (first difference in ``inserted`` at cycle 197,705 of the workload run, lane 0), ``tests/lane_reader/select_test.sh`` (15 of 16 positions differ in the check's simulator, none in the other two)
+   * - V3
+     - Every whole run read ``not applicable: faults``, while tests/faults held a bad input for each own check and no make target or record ran them together.
+     - low
+     - ``vtx4_eco1``'s configuration has a ``[[fault]]`` for each own check that judges the layout or the netlist, so its whole run shows each failing on its damaged copy.
+     - ``make eco1`` (faults)
+
+ECO 1
+-----
+
+ECO 1 adds ``BYTE_COUNT`` to ``vtx4`` on release 1.1's routed layout. Its hazards were worked through with the layout that the ECO builds (Runs, ECO 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A clear of ``BYTE_COUNT`` in the cycle in which a beat's bytes reach the counter. Cleared to 0, the beat would be lost, and a read after the stream stops would be short by its bytes.
+     - medium
+     - The clear loads the bytes that arrive with it, as ``FRAME_COUNT`` does (Interface, Event counters). A design that drops that beat cannot be told at the ports from one whose clear takes effect a cycle later, which the interface allows, so no bench at the ports catches that fault.
+     - ``merge`` (a clear with a beat in every cycle in which one can meet it), ``regs``
+   * - E2
+     - The count's path from the stream edge. Counted in one cycle from the merge's ``tkeep`` register at the west edge, the sum ran through 14 adder levels placed across 180 um, and missed setup at SS by 1,400 ps on the first ECO layout.
+     - high
+     - Each 8-bit group of ``tkeep`` is counted and registered at the edge, the eight counts are summed and registered in the next cycle, and the register block registers the sum once more before its counter adds it. ``BYTE_COUNT`` shows a beat four cycles after it was accepted.
+     - ECO layout setup at SS (Runs, ECO 1), ``workload``
+   * - E3
+     - The 32-bit counter's carry. Added in one cycle, its path ran through 15 levels and missed setup by 505 ps on the first ECO layout.
+     - medium
+     - The count is kept as a low byte and a 24-bit upper part whose next value is held ready, so the low byte's carry only selects it.
+     - ECO layout setup at SS, ``regs``, ``workload``
+   * - E4
+     - New cells in full rows. The legalizer found no free site near 118 of the new cells and moved them up to 11.4 um over 12 rows, which lengthens their wires.
+     - low
+     - The new gates are sized and buffered on estimated wires before they are legalized, and the base flow's hold and setup passes time the routed result on sign-off's extraction. Every cell of the start stays where it was.
+     - ECO layout slack, sign-off ``frozen`` and ``slack``
+   * - E5
+     - Scan stitching of the new flops. A new flop placed in a chain behind a synchronizer's first stage would make that stage feed two flops, and a new scan connection without hold buffers can miss hold in shift.
+     - medium
+     - Each new flop goes into the chain ahead of the nearest chained flop whose scan input is not also its data input, and takes over that flop's scan input with its hold buffers. The hold passes repair the new scan connections, and the hand-off lists the new chain order.
+     - ``scan-shift`` through all 16 chains, shift-mode hold, sign-off ``crossings``
+
