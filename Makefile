@@ -115,6 +115,7 @@ synth:
 		$(SYNTHESIS) $(RESULTS) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; false; })
 
 floorplan: platform synth
+	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,\
 		$(FLOW) do-1_synth do-floorplan)
 
@@ -123,6 +124,7 @@ floorplan: platform synth
 # layout leaves the router's database as DEF, for sign-off's early checks and
 # for the picture.
 place: floorplan
+	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/placed.def,\
 		$(FLOW) do-place do-3_6_place_repair_timing && \
 		cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && \
@@ -139,6 +141,7 @@ CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SETTINGS) \
 	flow/pre_cts.tcl flow/post_cts.tcl constraints/vtx_func.sdc
 
 cts: place
+	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
 		$(FLOW) do-cts)
 
@@ -151,6 +154,7 @@ ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
 	flow/pre_global_route.tcl $(ROUTE_ESTIMATES_TCL) flow/write_def.tcl flow/route_picture.tcl
 
 route: cts
+	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/routed.def,\
 		$(FLOW) do-route && \
 		{ [ -e $(REPORTS)/5_route_drc.rpt ] && [ ! -s $(REPORTS)/5_route_drc.rpt ] || \
@@ -219,15 +223,12 @@ ECO_LAYOUT_INPUTS = $(ECO_START_RESULTS)/6_final.odb $(ECO_START_RESULTS)/6_fina
 	$(filter-out $(RESULTS)/5_route_pre_eco.odb,$(ECO_INPUTS))
 SYNTHESIS_INPUTS += eco/rtl.patch
 
-.PHONY: eco-start floorplan place cts route
+.PHONY: eco-start
 eco-start:
 	@$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) final
 	@cd $(ECO_START_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/start.sha256
 
 synth: eco-source
-
-floorplan place cts route:
-	$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own)
 
 eco: eco-start synth
 	$(call stage,eco,$(ECO_LAYOUT_INPUTS),$(RESULTS)/5_eco.done,\
@@ -569,7 +570,7 @@ signoff-views:
 	@python3 scripts/macro_power_views.py $(SIGNOFF_VIEWS) \
 		$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-signoff-ci: signoff-views
+signoff-ci: signoff-views $(if $(ECO_BASE),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS_$(DESIGN)) --out $(BUILD)/signoff-ci -j $(NUM_CORES)
 
 .PHONY: test-design
