@@ -510,7 +510,7 @@ ir-estimate: $(LAYOUT_NEEDS)
 # recorded in runs/signoff.csv, then the project's own scripts. It runs
 # outside CI. Its run time and the peak memory of the sign-off command go to
 # signoff_memory.txt in the build folder.
-OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
+OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv $(if $(ECO_BASE),same-cones)
 
 signoff: final signoff-views
 	@status=0; \
@@ -520,6 +520,29 @@ signoff: final signoff-views
 		$(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
 	exit $$status
+
+# COUNTER PATHS
+# The worst setup path at SS and hold path at FF into each stage of ECO 1's
+# byte count, on its final layout.
+.PHONY: counter-paths
+counter-paths: final
+	@for corner in slow fast; do \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/counter_paths.tcl RUN_LOG_NAME_STEM=7_counter_$$corner CORNERS=$$corner VTX_SCAN_FREE=0 \
+			PATHS_SDC=$(CURDIR)/constraints/vtx_func.sdc PATHS_REPORT=$(abspath $(BUILD))/counter_paths_$$corner.txt \
+			> $(BUILD)/counter_paths_$$corner.log 2>&1 || { tail -20 $(BUILD)/counter_paths_$$corner.log; exit 1; }; \
+		cat $(BUILD)/counter_paths_$$corner.txt; \
+	done
+
+# SAME CONES
+# The registers whose next state sign-off's equivalence check leaves
+# undecided (points.txt of its last whole run) must keep the start's input
+# cones gate for gate, buffers aside. The start's netlist was proved equal
+# to the RTL, and the patch leaves their RTL as it was.
+SAME_CONES_POINTS ?= $(BUILD)/signoff/equiv/points.txt
+.PHONY: same-cones
+same-cones:
+	@$(call timed,same-cones,$(PYTHON_EXE) scripts/eco_same_cones.py $(PLATFORM_DIR)/lef \
+		$(ECO_START_RESULTS)/6_final.v $(RESULTS)/6_final.v $(SAME_CONES_POINTS))
 
 # RELEASE 1.2
 # ECO 1 built on vtx4's layout and signed off, with the project's checks.
