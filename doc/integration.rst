@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Each design is handed to chip integration as a hard block with the top cell ``vtx``. ``make handoff`` writes the views of the default design, ``vtx4`` (release 1.1, four lanes, 38 macros), into ``build/vtx4/handoff``, and ``make DESIGN=vtx handoff`` those of ``vtx`` (release 1.0, three lanes) into ``build/vtx/handoff``, each from its final layout, and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
+Each design is handed to chip integration as a hard block with the top cell ``vtx``. Release 1.2, ``vtx4`` with ECO 1, is described in its own section below. ``make handoff`` writes the views of the default design, ``vtx4`` (release 1.1, four lanes, 38 macros), into ``build/vtx4/handoff``, and ``make DESIGN=vtx handoff`` those of ``vtx`` (release 1.0, three lanes) into ``build/vtx/handoff``, each from its final layout, and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
 
 The views, the clocks and budgets, the way the stand-alone constraints and the models are made, the power grid and the scan procedure are the same for both designs, and the sections below give them with ``vtx``'s figures from run M. Section vtx4, release 1.1 gives every figure of ``vtx4`` from its release run, run 4E, and what the chip must check in its flat timing.
 
@@ -296,6 +296,59 @@ Power and scan
 For the drop, the 38 macros are counted at the specified 58.5 mW; sign-off's ``workload`` power at TT is 150.6 mW, 58.8 mW of it in the macros. The drop of 1.98% on VDD and 2.22% on VSS (an estimate) assumes the same bump grid from the same origin as for ``vtx``, with the bump feed points written from the four-lane layout.
 
 On ``clk_core``, chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 2,699 flops each and invert, and chains 2, 4, 6, 8, 10, 12 and 14 hold 2,698 and do not. Chain 15 on ``clk_reg`` holds 85 flops and inverts. Unloading the longest chain takes 2,699 shifts, and ``scan_en`` reaches 40,999 SE pins.
+
+vtx4 with ECO 1, release 1.2
+----------------------------
+
+Release 1.2 is ``vtx4`` with ECO 1, built as ``vtx4_eco1``. ``make DESIGN=vtx4_eco1 handoff`` writes its views into ``build/vtx4_eco1/handoff`` under the same file names and top cell, and reads them back with the same checks, which all passed (runs/signoff/run_e5_handoff.log). For the chip:
+
+- Nothing changed at the ports, pins or outline: the same 2,007 signal pins on the same layers, edges and places, the same supply straps, the same die and notch. Sign-off's ``frozen`` check holds ports, pins, pin order, outline, placement and clock tree to release 1.1's layout, and only the new flops join the clock tree.
+- ``ID`` reads 0x56540002, and ``BYTE_COUNT`` at 0x02C is new (Interface, Registers and Event counters). Software that matches release 1.1's ID must accept the new value.
+- The timing models, netlist, SPEF and GDS are new and replace release 1.1's. The clock arrivals that the stand-alone SDC files fold into the port delays moved by 2.1 ps at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early, late
+     - ``clk_reg`` early, late
+   * - SS (``*_slow.sdc``)
+     - 295.745, 352.640 ps
+     - 113.794, 133.553 ps
+   * - FF (``*_fast.sdc``)
+     - 189.524, 221.283 ps
+     - 63.964, 74.105 ps
+
+- The models give setup slacks at SS from 8.3 ps below (``reg_wdata[22]``) to 107.2 ps above (``rst_core_n``) the layout's, and hold slacks at FF from 1.0 ps below (``reg_addr[11]``) to 7.9 ps above (``scan_in[7]``). The stand-alone files lack up to 40.8 ps of the mode files' clock path credit at SS and 17.1 ps at FF, and are never higher.
+- The scan order changed. The 102 new flops sit in chains 7 to 12, each ahead of the chained flop nearest it, so those chains are longer and four of them changed their inversion. ``scan_chains.txt`` in the hand-off gives the new order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.1
+     - Release 1.2
+   * - 7
+     - 2,699, inverts
+     - 2,711, inverts
+   * - 8
+     - 2,698
+     - 2,723, inverts
+   * - 9
+     - 2,699, inverts
+     - 2,729, inverts
+   * - 10
+     - 2,698
+     - 2,705, inverts
+   * - 11
+     - 2,699, inverts
+     - 2,700
+   * - 12
+     - 2,698
+     - 2,725, inverts
+
+  The longest chain takes 2,729 shifts, and ``scan_en`` reaches 41,101 SE pins.
+- Hold at FF through each interface's ports, by the flow's timer on the final SPEF, is at least 6.4 ps (register inputs) on the inputs and 18.9 ps on the outputs (runs/signoff/run_e5_trace_hold.txt). The checks that the chip must make in flat timing are those of release 1.1.
 
 Open items
 ----------

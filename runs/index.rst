@@ -305,3 +305,72 @@ The runs of ``vtx4`` (``LANES`` = 4, 38 macros) on its own outline, 412.56 x 206
      - 0
      - 43,302 (final, from sign-off's cell area 27,211 and macros 16,091)
      - Release sign-off of vtx4
+
+ECO 1
+-----
+
+The runs of ``vtx4_eco1``, ECO 1 on the start that ``make DESIGN=vtx4 final`` rebuilds, with seven threads. Setup and hold are the slack script's on the final layout unless the row says otherwise. The record is ECO 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - E1
+     - the count summed in one cycle, the cone copy with the synthesis's sizes
+     - routed ECO, setup pass
+     - -1,400.7 before the pass, -68.5 after it
+     - -2,577.7
+     - +6.3 (the pass's own extraction)
+     - not read
+     - 0
+     - not read
+     - ECO 1
+   * - E2
+     - group counts registered at the edge, the split counter, new cells sized before legalization
+     - GDS, slack script, sign-off ``equiv`` and ``frozen``
+     - +14.7
+     - 0
+     - +4.2
+     - not read
+     - 0
+     - not read
+     - ECO 1
+   * - E3
+     - new flops on ungated clock leaves
+     - GDS, slack script, sign-off ``frozen``
+     - +13.5
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - not read
+     - ECO 1
+   * - E4
+     - start cells dont_touch through the hold and setup passes
+     - GDS, slack script, sign-off ``frozen`` (7 of 7)
+     - +6.1
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - not read
+     - ECO 1
+   * - E5
+     - clean clone at commit "tools: README on the ECO's equivalence proof...", ``make eco1``, the release 1.2 run
+     - GDS, whole sign-off (SIGNOFF FAIL, ``equiv`` alone: 264 lane registers undecided), own checks passed but the listed proof, hand-off
+     - +6.1, sign-off +9.8
+     - 0
+     - +6.3, sign-off +6.1
+     - 0
+     - 0
+     - 43,423 (final, from sign-off's cell area 27,332 and macros 16,091)
+     - ECO 1

@@ -41,3 +41,24 @@ vtx4,setup_slack_ns,0.018625
 vtx4,synth_cells,140179
 vtx4,timed_endpoints,215737
 vtx4,wire_length_um,1.6482e+06
+vtx4_eco1,bench_cycles,260550
+vtx4_eco1,bench_db_to_ar_cycles,6
+vtx4_eco1,bench_merge_bytes_per_cycle,62.5
+vtx4_eco1,bench_merge_ideal_bytes_per_cycle,62.5
+vtx4_eco1,bench_stream_bytes_per_cycle,42.3
+vtx4_eco1,bench_sustain_end_ns,148914
+vtx4_eco1,bench_sustain_start_ns,142283
+vtx4_eco1,cell_area_um2,27332
+vtx4_eco1,core_area_um2,82448.2
+vtx4_eco1,die_area_um2,85102.9
+vtx4_eco1,excepted_endpoints,123645
+vtx4_eco1,exceptions,15
+vtx4_eco1,hold_slack_ns,0.00606
+vtx4_eco1,max_delays_ns,10.714
+vtx4_eco1,merge_efficiency,1
+vtx4_eco1,period_ns,0.714
+vtx4_eco1,power_mw,151.237
+vtx4_eco1,setup_slack_ns,0.009756
+vtx4_eco1,synth_cells,139978
+vtx4_eco1,timed_endpoints,216247
+vtx4_eco1,wire_length_um,1.67276e+06
