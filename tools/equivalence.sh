@@ -108,6 +108,13 @@ for more in ${EQUIVALENCE_MORE_HINTS:-}; do
   [ -f "$more/hints.lec" ] || fail "missing synthesis hints $more"
   index=$((index + 1))
   cp -al "$more" "$inputs/hints_$index" 2>/dev/null || cp -r "$more" "$inputs/hints_$index" || fail "can't copy $more"
+  # eqcheck takes a ladder only if its middle netlists have names of their
+  # own, so each further folder's names get a prefix (in a new hints.lec, as
+  # the old one may be a hard link).
+  rm "$inputs/hints_$index/hints.lec"
+  sed -E -e "s/^middle ([^ ]+) /middle hints${index}_\1 /" \
+    -e "/^guide /s/ / hints${index}_/g" \
+    "$more/hints.lec" > "$inputs/hints_$index/hints.lec" || fail "can't write the hints of $more"
   hint_list="$hint_list, 'inputs/hints_$index'"
 done
 
@@ -120,6 +127,9 @@ liberty=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@REFERENCE@|inputs/reference.v|g" -e "s|@NETLIST@|inputs/netlist.v|g" -e "s|'@HINTS@'|$hint_list|g" \
   -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@REPORT@|report.json|" -e "s|@THREADS@|$threads|" \
   "$project/tools/eqcheck_final.yml" > "$work/job.yml"
+if [ -n "${EQUIVALENCE_BUDGET_S:-}" ]; then
+  sed -i "s/^budget_wall_s: .*/budget_wall_s: $EQUIVALENCE_BUDGET_S/" "$work/job.yml"
+fi
 
 # The hints name the keys that the job needs (clock gates read as enables).
 sed -n 's/^# the job needs \([a-z_]*\): *\(.*\)$/\1: \2/p' "$inputs/hints/hints.lec" >> "$work/job.yml"
