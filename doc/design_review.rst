@@ -160,7 +160,7 @@ Run G passed a whole sign-off on a copy of its layout, and a review of that run 
    * - G7
      - The ``mutants-lane`` row must stay only while it is true.
      - low
-     - Tried again with sign-off 1.6d and the lane in the draw, on the closing RTL and on a second machine. The workload run still fails with no mutant on, so the row stays. Its cause is named in Review of release 1.1, row V2. The bench's ``chains`` run stands in, with checksums at odd and even ``csum_start`` and buffers at odd alignment.
+     - Tried again with sign-off 1.6d and the lane in the draw, on the closing RTL, on a second machine, and on release 1.1's RTL at the start of ECO 1's second whole run. The workload run still fails with no mutant on, so the row stays. Its cause is named in Review of release 1.1, row V2. The bench's ``chains`` run stands in, with checksums at odd and even ``csum_start`` and buffers at odd alignment.
      - runs/signoff/lane_trial.log, ``chains``
 
 Review of the four-lane floorplan

@@ -18,20 +18,20 @@ eco/ holds the RTL patch, the bench and model patch, the list of the 33 changed 
 Sign-off
 --------
 
-Release 1.2 is not signed off. Its figures come from run E5, ``make eco1`` from a clean clone at commit "tools: README on the ECO's equivalence proof, which takes both syntheses' hints and still gets no answer in its budget", 10,038 s of sign-off at three jobs and a peak of 32.8 GB:
+Release 1.2 is not signed off: its verdict is SIGNOFF OPEN, with one check on the pending list. Its figures come from run E6, ``make eco1`` from a clean clone at commit "Try sign-off's two tool-limited checks again: the lane still reads byte 603 as 0x00...", 9,525 s of sign-off at three jobs and a peak of 31.0 GB:
 
 .. code-block:: text
 
-   SIGNOFF FAIL vtx4_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF OPEN vtx4_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, record
 
-``equiv`` leaves 264 lane registers undecided against the patched synthesis, and proves every other register, output, clock, reset and macro input. The row ``vtx4_eco1:equiv:registers`` now lists it as a tool limit, with ``make same-cones`` standing in, but no whole run has read that row (Runs, ECO 1).
+``equiv`` leaves 264 lane registers undecided against the patched synthesis, and proves every other register, output, clock, reset and macro input. The row ``vtx4_eco1:equiv:registers`` lists it as a tool limit, with ``make same-cones`` standing in. Run E5, at commit "tools: README on the ECO's equivalence proof, which takes both syntheses' hints and still gets no answer in its budget", built the same netlist and DEF byte for byte, gave the same figures, and ended in SIGNOFF FAIL on the same 264 registers before the row was written (Runs, ECO 1).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Run E5
+     - Runs E5 and E6
    * - Stream throughput, merge efficiency, doorbell to read
      - >= 35.8 B/cycle, >= 0.98, <= 6 cycles
      - 42.3 B/cycle, 1.000, 6
@@ -68,16 +68,18 @@ The project's checks passed on the layout: slack in both modes and corners, with
 What was run and what was not
 -----------------------------
 
+- Run E6, ``make eco1`` from a clean clone with ``build/`` linked to an empty folder and an empty HOME, alone on the machine until its sign-off ended: SIGNOFF OPEN, the same layout and figures as run E5, and the project's checks passed but the listed proof (Runs, ECO 1, Run E6).
+- Before run E6, both 'tool:' rows were tried again: the mutants check with the lane in the draw fails as before, and the solver step of ``equiv`` on run E5's miter had no end in 30 minutes. The project's proof was tried with the start's hints alone and with both syntheses' hints under names of their own, 1,800 s each: no answer (tools/README.rst).
 - Run E5, ``make eco1`` from a clean clone with ``build/`` linked to an empty folder and an empty HOME, alone on the machine for its flow but for the test command's dry run, which ran beside it for its first 47 minutes. It rebuilt release 1.1's layout, checked it against eco/start.sha256, made the ECO and ran the whole sign-off at three jobs and the project's checks (Runs, ECO 1).
 - The start was shown to be release 1.1's: its netlist, DEF and scan chain list equal the test command's dry run at the release 1.1 commit byte for byte, and its hold trace equals run 4E's committed trace digit for digit (Runs, ECO 1, The start).
 - ``make DESIGN=vtx4_eco1 handoff`` wrote the views from ECO 1's layout and read each one back, in the project's own build folder, whose netlist, DEF and scan chain list equal run E5's byte for byte (runs/signoff/run_e5_handoff.log).
 - The test command's dry run from a clean clone at the same commit passed 19 of its 20 steps in 47 minutes, beside run E5. The ECO's bench check failed there because it ran before the patched copy was made; that order is mended, and the step passed alone from a clean clone at the mended commit.
-- Not run: ``signoff run --release``, a second whole run after the pending rows were written, and the project's own proof with renamed middle stages for the start's hints.
+- Not run: ``signoff run --release``, which allows nothing open, and the test command's dry run at the commits after run E5 (CI passed the test command at the commit that recorded run E5).
 
 Open
 ----
 
 - ``vtx4_eco1:equiv:registers`` (tool): sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis. ``make same-cones`` shows that each keeps the start's input cone gate for gate, and sign-off's ``rtl`` check passed.
-- ``equiv-eco1``: the project's proof of the ECO netlist against the patched RTL gets no answer, after 900 s and after 3,600 s.
+- ``equiv-eco1``: the project's proof of the ECO netlist against the patched RTL gets no answer: after 900 s and 3,600 s with the patched synthesis's hints, and after 1,800 s with the start's hints alone or with both.
 - The rows of release 1.1 stay open: ``mutants-lane`` (tool, with the statements now named, Design review, V2), ``mutants-seed2``, and the placed cells at about twice the plan's 78,000.
 - A design that drops the beat meeting a ``BYTE_COUNT`` clear cannot be told at the ports from one whose clear takes effect a cycle later (Design review, E1).

@@ -122,3 +122,20 @@ Every check but ``equiv`` passed. The undecided registers are lane checksum sums
 The goals read: 1,268 cells added against at most 1,448, 220 removed against 242, none moved against 0, and 2,581 nets routed again against 3,626. No cell of the start was resized. The worst paths into each stage of the count (runs/signoff/run_e5_counter_paths.txt) are +22.1 ps into the group counts at SS, from ``u_merge.tx_axis_tkeep[40]``, +13.4 ps into the counter's upper part and +37.8 ps into the register response; the worst hold into the count is +19.6 ps at FF. Setup at SS is 9 ps lower than release 1.1's in both timers. Run E3, whose setup pass could still swap the thresholds of start cells, read +13.5 ps in the slack script, and runs E4 and E5, with the start held, read +6.1 ps, so most of the loss is the price of keeping every start cell as it was.
 
 The project's checks on the layout passed in the run: slack in both modes and corners with 41,101 SE pins timed, the floorplan check, the scan shift through all 16 chains (chains 7 to 12 longer by 102 flops), the four-state run, the GDS layers and the straps. The proof of the final netlist against the patched RTL is the listed miss ``equiv-eco1``.
+
+Run E6: the second whole sign-off
+---------------------------------
+
+Run E6 is ``make eco1`` from a clean clone at commit "Try sign-off's two tool-limited checks again: the lane still reads byte 603 as 0x00...", with ``build/`` linked to an empty folder and an empty HOME, seven threads for the layout and three sign-off jobs, alone on the machine until its sign-off ended. It is the first whole run that read the row ``vtx4_eco1:equiv:registers``. It rebuilt release 1.1's layout, which matched eco/start.sha256 again, and made the ECO: the final netlist and DEF equal run E5's byte for byte (sha256 e09841e331cb... and 9705797953f5...). The sign-off took 9,525 s with a peak of 31.0 GB, and the whole command 11,841 s (runs/signoff/run_e6_whole.log):
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 3010 s
+   PASS  frozen       7 of 7 items passed, 3300 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 221 s
+   SIGNOFF OPEN vtx4_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, record
+
+``equiv`` left the same 264 lane registers undecided as in run E5 (its list of open points is the same file), and the pending row holds it open. Every figure of the table above is the same in run E6: setup +9.8 ps at SS, hold +6.1 ps at FF, shift setup +370.4 ps, IR drop 2.25% (VSS) and 1.98% (VDD), 151.2 mW, coverage 99.92% and 99.91%, mutants 28 of 30 and 19 of 20, and the goals 1,268, 220, 0 and 2,581. The project's checks passed again on the layout, ``make same-cones`` found all 264 registers keeping the start's cones (71,571 gates), and the project's proof ``equiv-eco1`` ended without an answer at 802 s of its 900 (it ran beside two longer trials of the same proof, tools/README.rst), so ``make`` exited 2 on that listed miss.
+
+Before run E6, both 'tool:' rows were tried again. The mutants check with the lane in the draw still failed its workload run with no mutant on, at the same byte 603 of queue 3 (runs/signoff/lane_trial.log). The solver step of the ``equiv`` check, which run E5 gave about four minutes, ran alone on a copy of that run's miter for 30 minutes without an end (runs/signoff/e5_equiv_solver_trial.txt), so a larger patience would not settle the 264 registers either. Their cause is in synthesis: it aims every path at the clock's worst miss, which the patch moved from 120 ps to 136 ps (the two syntheses' reports), so the patched synthesis built the unchanged lanes anew.

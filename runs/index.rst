@@ -374,3 +374,13 @@ The runs of ``vtx4_eco1``, ECO 1 on the start that ``make DESIGN=vtx4 final`` re
      - 0
      - 43,423 (final, from sign-off's cell area 27,332 and macros 16,091)
      - ECO 1
+   * - E6
+     - clean clone at commit "Try sign-off's two tool-limited checks again...", ``make eco1``, the second release 1.2 run
+     - GDS equal to run E5's netlist and DEF, whole sign-off (SIGNOFF OPEN, ``equiv`` on the pending list), own checks passed but the listed proof
+     - +6.1, sign-off +9.8
+     - 0
+     - +6.3, sign-off +6.1
+     - 0
+     - 0
+     - 43,423 (final, as run E5)
+     - ECO 1

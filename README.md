@@ -53,10 +53,10 @@ Open, with their figures in [signoff/pending](signoff/pending):
 - Placed cells are about twice the plan's 78,000 ([Sizing by the first syntheses](runs/sizing.rst)).
 - `signoff run --release` was not run.
 
-**Release 1.2, ECO 1, is built and handed off but not signed off.** `vtx4_eco1` is `vtx4` with a transmitted-byte counter, `BYTE_COUNT` at 0x02C, added as a functional ECO on release 1.1's routed layout; `ID` reads 0x56540002 ([Release 1.2](doc/release_1.2.rst), [ECO 1](runs/eco1.rst)). `make eco1` rebuilds release 1.1's layout, checks it against its checksums and takes it through the ECO and the whole sign-off. Run E5, that command from a clean clone at commit "tools: README on the ECO's equivalence proof, which takes both syntheses' hints and still gets no answer in its budget", gave `SIGNOFF FAIL vtx4_eco1: 29 passed; failed: equiv`, with `frozen`, the four ECO goals and five faults of the project's own checks read and passed, setup +9.8 ps at SS and hold +6.1 ps at FF, IR drop 2.25% and mutants 28 of 30 with the counter in the draw. Every cell of the start kept its place and size: 1,268 cells were added and 220 removed, and 2,581 nets were routed again. The project's layout and netlist checks passed on its layout, and its hand-off views were written and read back. Open for release 1.2, both rows written after the run:
+**Release 1.2, ECO 1, is built and handed off, with one sign-off check open.** `vtx4_eco1` is `vtx4` with a transmitted-byte counter, `BYTE_COUNT` at 0x02C, added as a functional ECO on release 1.1's routed layout; `ID` reads 0x56540002 ([Release 1.2](doc/release_1.2.rst), [ECO 1](runs/eco1.rst)). `make eco1` rebuilds release 1.1's layout, checks it against its checksums and takes it through the ECO and the whole sign-off. Run E6, that command from a clean clone at commit "Try sign-off's two tool-limited checks again: the lane still reads byte 603 as 0x00...", gave `SIGNOFF OPEN vtx4_eco1: 29 passed; open: equiv` in 9,525 s of sign-off, with `frozen`, the four ECO goals and five faults of the project's own checks read and passed, setup +9.8 ps at SS and hold +6.1 ps at FF, IR drop 2.25% and mutants 28 of 30 with the counter in the draw. Every cell of the start kept its place and size: 1,268 cells were added and 220 removed, and 2,581 nets were routed again. The project's layout and netlist checks passed on its layout, and its hand-off views were written and read back. Run E5, at an earlier commit, built the same netlist and DEF byte for byte and gave the same figures, with `equiv` failing before its row was listed. Open for release 1.2:
 
 - `vtx4_eco1:equiv:registers`: sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis, whose lanes are built another way than the start's. Those registers keep the start's cones gate for gate (`make same-cones`), and sign-off's `rtl` check passed.
-- `equiv-eco1`: the project's own proof of the ECO netlist gets no answer, since the synthesis hints do not reach a netlist made from two syntheses.
+- `equiv-eco1`: the project's own proof of the ECO netlist gets no answer, since the synthesis hints do not reach a netlist made from two syntheses (tried with each synthesis's hints and with both, up to 3,600 s).
 
 Release 1.0, `vtx`, was signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair", and again with its changed inputs by run U at the release 1.1 commit ([Release 1.0](doc/release_1.0.rst)).
 
@@ -64,7 +64,7 @@ RTL freeze is at commit "Count every read error and run a second flush for a req
 
 ## Build and test
 
-Test command: `make test` (CI). From a clean clone at the release 1.1 commit it passed all 18 steps, nine for each design, in 23 minutes. It now also runs ECO 1 on the layout that it routes for `vtx4`, with its lock, design and bench checks and its slack, and the proof of its netlist as a listed miss: from a clean clone at the ECO commit, beside the whole run E5, 19 of its 20 steps passed in 47 minutes; the ECO's bench check ran before the patched copy was made, which is mended and passed alone from a clean clone. With the listed proof of 15 minutes the command no longer keeps to 30 minutes. For each design it runs the flow to the final layout, slack in both modes and corners, the equivalence proof, early sign-off and the project's layout checks, with sign-off's lock, design and bench checks.
+Test command: `make test` (CI). From a clean clone at the release 1.1 commit it passed all 18 steps, nine for each design, in 23 minutes. It now also runs ECO 1 on the layout that it routes for `vtx4`, with its lock, design and bench checks and its slack, and the proof of its netlist as a listed miss: from a clean clone at the ECO commit, beside the whole run E5, 19 of its 20 steps passed in 47 minutes; the ECO's bench check ran before the patched copy was made, which is mended and passed alone from a clean clone. CI then passed the whole command at the commit that recorded run E5, in 50 minutes. With the listed proof of 15 minutes the command no longer keeps to 30 minutes. For each design it runs the flow to the final layout, slack in both modes and corners, the equivalence proof, early sign-off and the project's layout checks, with sign-off's lock, design and bench checks.
 
 Both designs are built from the same RTL, each with its lane count in config/, its flow settings in flow/DESIGN.mk and its sign-off configuration in signoff/DESIGN.toml. `make signoff` rebuilds the default design to GDS and runs the whole sign-off and the project's checks. For `vtx4` this takes about 2.5 hours at three sign-off jobs and about 28 GB, alone on the machine. `make handoff` writes the hand-off views, and `DESIGN=vtx` selects release 1.0's design.
 
