@@ -74,7 +74,8 @@ What was run and what was not
 - The start was shown to be release 1.1's: its netlist, DEF and scan chain list equal the test command's dry run at the release 1.1 commit byte for byte, and its hold trace equals run 4E's committed trace digit for digit (Runs, ECO 1, The start).
 - ``make DESIGN=vtx4_eco1 handoff`` wrote the views from ECO 1's layout and read each one back, in the project's own build folder, whose netlist, DEF and scan chain list equal run E5's byte for byte (runs/signoff/run_e5_handoff.log).
 - The test command's dry run from a clean clone at the same commit passed 19 of its 20 steps in 47 minutes, beside run E5. The ECO's bench check failed there because it ran before the patched copy was made; that order is mended, and the step passed alone from a clean clone at the mended commit.
-- Not run: ``signoff run --release``, which allows nothing open, and the test command's dry run at the commits after run E5 (CI passed the test command at the commit that recorded run E5).
+- The test command's dry run from a clean clone at the commit that recorded run E6, with an empty HOME and ``build/`` on an empty folder: 20 of 20 steps, ECO 1's proof as its listed miss, in 2,964 s.
+- Not run: ``signoff run --release``, which allows nothing open.
 
 Open
 ----
