@@ -544,6 +544,37 @@ same-cones:
 	@$(call timed,same-cones,$(PYTHON_EXE) scripts/eco_same_cones.py $(PLATFORM_DIR)/lef \
 		$(ECO_START_RESULTS)/6_final.v $(RESULTS)/6_final.v $(SAME_CONES_POINTS))
 
+# SYNTHESIS CONES
+# The start's synthesis and the patched one, compared register by register.
+# The start's registers whose cones differ go to synth_changed_registers.txt.
+.PHONY: synth-cones
+synth-cones: synth
+	@$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) synth
+	@$(call timed,synth-cones,python3 scripts/synth_cones.py $(PLATFORM_DIR)/lef \
+		$(ECO_START_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v --changed $(RESULTS)/synth_changed_registers.txt)
+
+# ECO 1 TRIALS
+# Each trial patch of runs/eco1_trials is synthesized flat with the release's
+# script and compared with the start's synthesis. Then the start and ECO 1's
+# patch are synthesized with their units kept, the patch with the start's
+# port times, and compared module by module. About ten minutes, outside CI.
+ECO1_TRIALS = read_register stage_moved one_counter id_only old_id
+TRIALS = build/eco1-trials
+.PHONY: eco1-trials
+eco1-trials: platform
+	@$(MAKE) --no-print-directory DESIGN=vtx4 synth
+	@for trial in $(ECO1_TRIALS); do \
+		echo "== $$trial"; \
+		NUM_CORES=$(THREADS_vtx4) tools/synth_trial.sh $(TRIALS)/$$trial runs/eco1_trials/$$trial.patch flat || exit 1; \
+		python3 scripts/synth_cones.py $(PLATFORM_DIR)/lef build/vtx4/results/asap7/vtx4/base/1_2_yosys.v \
+			$(TRIALS)/$$trial/out/1_2_yosys.v > $(TRIALS)/$$trial/cones.txt || exit 1; \
+		tail -2 $(TRIALS)/$$trial/cones.txt; \
+	done
+	@echo "== units kept"
+	@NUM_CORES=$(THREADS_vtx4) tools/synth_trial.sh $(TRIALS)/units_start none units
+	@NUM_CORES=$(THREADS_vtx4) tools/synth_trial.sh $(TRIALS)/units_eco1 eco/rtl.patch units $(abspath $(TRIALS))/units_start/out/borders.txt
+	@python3 scripts/synth_cones.py --modules $(TRIALS)/units_start/out/1_2_yosys.v $(TRIALS)/units_eco1/out/1_2_yosys.v
+
 # RELEASE 1.2
 # ECO 1 built on vtx4's layout and signed off, with the project's checks.
 .PHONY: eco1
