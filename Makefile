@@ -262,14 +262,18 @@ final: eco
 # Macros by group, the notch, the pin strips and the M6 and M7 straps of the
 # final layout, with no signal wires. PICTURE_DEF may name another layout,
 # such as a placed DEF or a copy of a results folder, which is drawn as it is.
+# For an ECO design the cells that the ECO added to the start's final layout
+# and the nets that it routed anew are marked too, with the register block.
 PICTURE_DEF ?= $(RESULTS)/6_final.def
 PICTURE ?= $(BUILD)/layout.png
 PICTURE_NEEDS = $(if $(filter $(RESULTS)/6_final.def,$(PICTURE_DEF)),final,platform)
+PICTURE_START_DEF ?= $(if $(ECO_BASE),$(ECO_START_RESULTS)/6_final.def)
 
 .PHONY: floorplan-picture
 
 floorplan-picture: $(PICTURE_NEEDS)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=$(PICTURE) LAYOUT_NAME=$(DESIGN) \
+		$(if $(PICTURE_START_DEF),LAYOUT_START_DEF=$(PICTURE_START_DEF) LAYOUT_START_NAME=$(ECO_BASE)) \
 		openroad -python -exit -no_init flow/floorplan_picture.py
 
 # HAND-OFF VIEWS
