@@ -606,20 +606,23 @@ equiv: $(NETLIST_NEEDS)
 # layout, whose slack is read in both modes at both corners and whose netlist
 # is proved equal to the RTL. Both designs run side by side, each at its own
 # thread count, once the platform and the sign-off views that they share are
-# made. Coverage and mutants run on vtx alone. ECO 1 follows vtx4 on the
-# layout that vtx4's run has routed: its patched bench, its slack and the
-# proof of its netlist against the patched RTL.
+# made. Coverage and mutants run on vtx alone. ECO 1 starts as soon as vtx4's
+# run has routed its layout, beside vtx4's checks of that layout: its patched
+# bench, its slack and the proof of its netlist against the patched RTL.
 TEST_STEPS_vtx = signoff-ci slack equiv early check-floorplan scan-shift xprop check-gds check-straps
-TEST_STEPS_vtx4 = $(TEST_STEPS_vtx)
+TEST_STEPS_vtx4 = signoff-ci slack
+TEST_STEPS_vtx4_checks = equiv early check-floorplan scan-shift xprop check-gds check-straps
 TEST_STEPS_vtx4_eco1 = signoff-ci slack
-TEST_DESIGNS = vtx vtx4 vtx4_eco1
+TEST_PARTS = vtx vtx4 vtx4_checks vtx4_eco1
 SIGNOFF_CI_CHECKS_vtx = lock,design,bench,coverage,mutants
 SIGNOFF_CI_CHECKS_vtx4 = lock,design,bench
 SIGNOFF_CI_CHECKS_vtx4_eco1 = lock,design,bench
 # Listed misses run and print, but do not stop the count. The proof of
-# ECO 1's netlist against the patched RTL gets no answer in its time
-# (signoff/pending, equiv-eco1).
+# ECO 1's netlist against the patched RTL gets no answer in 900 s or in
+# 3,600 s (signoff/pending, equiv-eco1), so here it gets 300 s. The whole
+# sign-off still gives it 900 s.
 KNOWN_MISSES_vtx4_eco1 = equiv
+KNOWN_MISS_BUDGET_S = 300
 
 # Sign-off reads the macros' Liberty without their energy tables, since the
 # specification gives each macro's power and sign-off adds it.
@@ -635,7 +638,7 @@ signoff-ci: signoff-views $(if $(ECO_BASE),eco-source)
 
 test-design:
 	@passed=0; failed=0; \
-	for step in $(TEST_STEPS_$(DESIGN)); do \
+	for step in $(TEST_STEPS_$(DESIGN)$(TEST_PART)); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); result=PASS; \
@@ -644,24 +647,37 @@ test-design:
 		fi; \
 		echo "test: $$result $(DESIGN) $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	for step in $(KNOWN_MISSES_$(DESIGN)); do \
-		if $(MAKE) --no-print-directory $$step; then echo "test: PASS $(DESIGN) $$step (listed miss now passes)"; else echo "test: MISS $(DESIGN) $$step (listed)"; fi; \
+	for step in $(KNOWN_MISSES_$(DESIGN)$(TEST_PART)); do \
+		start=$$(date +%s); \
+		if EQUIVALENCE_BUDGET_S=$(KNOWN_MISS_BUDGET_S) $(MAKE) --no-print-directory $$step; then \
+			echo "test: PASS $(DESIGN) $$step (listed miss now passes, $$(( $$(date +%s) - start )) s)"; \
+		else \
+			echo "test: MISS $(DESIGN) $$step (listed, $$(( $$(date +%s) - start )) s)"; \
+		fi; \
 	done; \
-	echo "$(DESIGN): $$passed passed, $$failed failed"; \
+	echo "$(DESIGN)$(TEST_PART): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Each design's output goes to its own log, printed whole once all end.
+# Each part's output goes to its own log, printed whole once all end. The
+# checks of vtx4's layout and ECO 1 wait for that layout, and run one after
+# the other if its run failed, so that they never build it twice at once.
 test: platform signoff-views
 	@mkdir -p build; \
 	$(MAKE) --no-print-directory test-design DESIGN=vtx NUM_CORES=$(THREADS_vtx) > build/test_vtx.log 2>&1 & \
-	{ $(MAKE) --no-print-directory test-design DESIGN=vtx4 NUM_CORES=$(THREADS_vtx4) > build/test_vtx4.log 2>&1; \
-	  $(MAKE) --no-print-directory test-design DESIGN=vtx4_eco1 NUM_CORES=$(THREADS_vtx4_eco1) > build/test_vtx4_eco1.log 2>&1; } & \
+	{ if $(MAKE) --no-print-directory test-design DESIGN=vtx4 NUM_CORES=$(THREADS_vtx4) > build/test_vtx4.log 2>&1; then \
+	    $(MAKE) --no-print-directory test-design DESIGN=vtx4 TEST_PART=_checks NUM_CORES=$(THREADS_vtx4) > build/test_vtx4_checks.log 2>&1 & \
+	    $(MAKE) --no-print-directory test-design DESIGN=vtx4_eco1 NUM_CORES=$(THREADS_vtx4_eco1) > build/test_vtx4_eco1.log 2>&1; \
+	    wait; \
+	  else \
+	    $(MAKE) --no-print-directory test-design DESIGN=vtx4 TEST_PART=_checks NUM_CORES=$(THREADS_vtx4) > build/test_vtx4_checks.log 2>&1; \
+	    $(MAKE) --no-print-directory test-design DESIGN=vtx4_eco1 NUM_CORES=$(THREADS_vtx4_eco1) > build/test_vtx4_eco1.log 2>&1; \
+	  fi; } & \
 	wait; \
-	for design in $(TEST_DESIGNS); do cat build/test_$$design.log; done; \
-	summary=$$(grep -h '^test: ' $(foreach design,$(TEST_DESIGNS),build/test_$(design).log)); \
+	for part in $(TEST_PARTS); do cat build/test_$$part.log; done; \
+	summary=$$(grep -h '^test: ' $(foreach part,$(TEST_PARTS),build/test_$(part).log)); \
 	echo "$$summary"; \
 	passed=$$(echo "$$summary" | grep -c '^test: PASS '); \
 	failed=$$(echo "$$summary" | grep -c '^test: FAIL '); \
-	expected=$(words $(foreach design,$(TEST_DESIGNS),$(TEST_STEPS_$(design)))); \
+	expected=$(words $(foreach part,$(TEST_PARTS),$(TEST_STEPS_$(part)))); \
 	echo "$$passed passed, $$failed failed of $$expected"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
