@@ -338,3 +338,33 @@ ECO 1 adds ``BYTE_COUNT`` to ``vtx4`` on release 1.1's routed layout. Its hazard
      - Each new flop goes into the chain ahead of the nearest chained flop whose scan input is not also its data input, and takes over that flop's scan input with its hold buffers. The hold passes repair the new scan connections, and the hand-off lists the new chain order.
      - ``scan-shift`` through all 16 chains, shift-mode hold, sign-off ``crossings``
 
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 found the three faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - ECO 1 is not proved equal to its RTL. In run E6 sign-off's ``equiv`` leaves 264 of 40,676 registers undecided, all lane checksum sums, and ``make DESIGN=vtx4_eco1 equiv`` gets no answer. The pending row called this a tool limit.
+     - high
+     - Not fixed for release 1.2, and the row now names the project's netlist structure as the cause. ``vtx4`` is synthesized as one flat netlist, and any change of its text redraws nearly all of it: against the start's synthesis, 93.6% of the registers' cones differ in ECO 1's patched synthesis, and 90.4% when the patch changes only ``ID``. The latest path of both syntheses is the same unchanged path into ``db_ready``, so the worst miss (120 ps against 136 ps) was a symptom. Three attempts were judged on the syntheses before any layout run (Runs, ECO 1, The equivalence miss at its cause). The mends of the count brought the miss to 117 ps but left 93.7% of the cones changed. No patch of the flat text can do better than the one that changes ``ID`` alone. With the units kept as modules, every unchanged unit came out byte for byte the same, but that needs release 1.1 synthesized by units, which is a new layout and cannot serve an ECO on release 1.1's. That structure is the fix for the next base release.
+     - ``make eco1-trials``, ``make DESIGN=vtx4_eco1 synth-cones``, ``tests/faults/synth_cones.sh``
+   * - W2
+     - The test command ran for 49 minutes against its aim of 30. 15 minutes of that was the listed ECO proof, which ends without an answer, and ECO 1 waited for every check of ``vtx4`` although it needs only its routed layout.
+     - medium
+     - ECO 1's part starts as soon as ``vtx4``'s layout is routed, beside ``vtx4``'s checks of that layout. The listed proof gets 300 s in CI, since it gave no answer in 900 s or 3,600 s, and the whole sign-off keeps its 900 s. The README gives the time of the command and the step that stands outside the aim.
+     - ``make test`` dry run from a clean clone (README)
+   * - W3
+     - runs/layout_vtx4_eco1.png showed only the macros, straps and pin strips, which the ECO does not change, so it looked the same as release 1.1's picture.
+     - low
+     - The floorplan picture marks, for an ECO design, the cells that the final layout adds to the start's (1,268) and the nets whose routes differ from the start's (2,361), with the register block framed and a band 50 um wide along the stream edge. Fill and decap cells are left out, since the fill step places them anew.
+     - ``make DESIGN=vtx4_eco1 floorplan-picture`` (runs/layout_vtx4_eco1.png, from run E6's final DEF)

@@ -24,7 +24,7 @@ Release 1.2 is not signed off: its verdict is SIGNOFF OPEN, with one check on th
 
    SIGNOFF OPEN vtx4_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, record
 
-``equiv`` leaves 264 lane registers undecided against the patched synthesis, and proves every other register, output, clock, reset and macro input. The row ``vtx4_eco1:equiv:registers`` lists it as a tool limit, with ``make same-cones`` standing in. Run E5, at commit "tools: README on the ECO's equivalence proof, which takes both syntheses' hints and still gets no answer in its budget", built the same netlist and DEF byte for byte, gave the same figures, and ended in SIGNOFF FAIL on the same 264 registers before the row was written (Runs, ECO 1).
+``equiv`` leaves 264 lane registers undecided against the patched synthesis, and proves every other register, output, clock, reset and macro input. The row ``vtx4_eco1:equiv:registers`` holds it open, with ``make same-cones`` standing in. Run E6 read that row with a 'tool:' reason. It now names the cause in the project: ``vtx4`` is synthesized as one flat netlist, and any change of its text redraws nearly all of it, so the reference builds the lanes that the ECO keeps from the start another way (Runs, ECO 1, The equivalence miss at its cause). Run E5, at commit "tools: README on the ECO's equivalence proof, which takes both syntheses' hints and still gets no answer in its budget", built the same netlist and DEF byte for byte, gave the same figures, and ended in SIGNOFF FAIL on the same 264 registers before the row was written (Runs, ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,8 @@ The project's checks passed on the layout: slack in both modes and corners, with
 What was run and what was not
 -----------------------------
 
+- The equivalence miss was traced to its cause on the syntheses, before any layout run. Both syntheses miss the clock on the same unchanged path into ``db_ready``, and 93.6% of the registers' cones differ between them (``make DESIGN=vtx4_eco1 synth-cones``). Five trial patches, synthesized with the release's script (``make eco1-trials``), changed 90.4% to 95.6% of the cones, the one that changes only ``ID`` included, and one of them brought the miss to 117 ps. Synthesis with the units kept left every unchanged unit byte for byte, but needs release 1.1 rebuilt by units. No new ECO layout and no whole sign-off ran, so the figures of runs E5 and E6 stand.
+
 - Run E6, ``make eco1`` from a clean clone with ``build/`` linked to an empty folder and an empty HOME, alone on the machine until its sign-off ended: SIGNOFF OPEN, the same layout and figures as run E5, and the project's checks passed but the listed proof (Runs, ECO 1, Run E6).
 - Before run E6, both 'tool:' rows were tried again: the mutants check with the lane in the draw fails as before, and the solver step of ``equiv`` on run E5's miter had no end in 30 minutes. The project's proof was tried with the start's hints alone and with both syntheses' hints under names of their own, 1,800 s each: no answer (tools/README.rst).
 - Run E5, ``make eco1`` from a clean clone with ``build/`` linked to an empty folder and an empty HOME, alone on the machine for its flow but for the test command's dry run, which ran beside it for its first 47 minutes. It rebuilt release 1.1's layout, checked it against eco/start.sha256, made the ECO and ran the whole sign-off at three jobs and the project's checks (Runs, ECO 1).
@@ -80,7 +82,8 @@ What was run and what was not
 Open
 ----
 
-- ``vtx4_eco1:equiv:registers`` (tool): sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis. ``make same-cones`` shows that each keeps the start's input cone gate for gate, and sign-off's ``rtl`` check passed.
-- ``equiv-eco1``: the project's proof of the ECO netlist against the patched RTL gets no answer: after 900 s and 3,600 s with the patched synthesis's hints, and after 1,800 s with the start's hints alone or with both.
+- ``vtx4_eco1:equiv:registers``: sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis, because the flat synthesis of the patched text builds the lanes anew. Three attempts at that cause could not serve an ECO on release 1.1's layout. ``make same-cones`` shows that each of the 264 keeps the start's input cone gate for gate, and sign-off's ``rtl`` check passed. Synthesis with the units kept as modules is the fix for the next base release.
+- ``equiv-eco1``: the project's proof of the ECO netlist against the patched RTL gets no answer, for the same cause: after 900 s and 3,600 s with the patched synthesis's hints, and after 1,800 s with the start's hints alone or with both.
+- So no checker proves release 1.2's netlist equal to its RTL, and release 1.2 is not signed off.
 - The rows of release 1.1 stay open: ``mutants-lane`` (tool, with the statements now named, Design review, V2), ``mutants-seed2``, and the placed cells at about twice the plan's 78,000.
 - A design that drops the beat meeting a ``BYTE_COUNT`` clear cannot be told at the ports from one whose clear takes effect a cycle later (Design review, E1).

@@ -139,3 +139,122 @@ Run E6 is ``make eco1`` from a clean clone at commit "Try sign-off's two tool-li
 ``equiv`` left the same 264 lane registers undecided as in run E5 (its list of open points is the same file), and the pending row holds it open. Every figure of the table above is the same in run E6: setup +9.8 ps at SS, hold +6.1 ps at FF, shift setup +370.4 ps, IR drop 2.25% (VSS) and 1.98% (VDD), 151.2 mW, coverage 99.92% and 99.91%, mutants 28 of 30 and 19 of 20, and the goals 1,268, 220, 0 and 2,581. The project's checks passed again on the layout, ``make same-cones`` found all 264 registers keeping the start's cones (71,571 gates), and the project's proof ``equiv-eco1`` ended without an answer at 802 s of its 900 (it ran beside two longer trials of the same proof, tools/README.rst), so ``make`` exited 2 on that listed miss.
 
 Before run E6, both 'tool:' rows were tried again. The mutants check with the lane in the draw still failed its workload run with no mutant on, at the same byte 603 of queue 3 (runs/signoff/lane_trial.log). The solver step of the ``equiv`` check, which run E5 gave about four minutes, ran alone on a copy of that run's miter for 30 minutes without an end (runs/signoff/e5_equiv_solver_trial.txt), so a larger patience would not settle the 264 registers either. Their cause is in synthesis: it aims every path at the clock's worst miss, which the patch moved from 120 ps to 136 ps (the two syntheses' reports), so the patched synthesis built the unchanged lanes anew.
+
+The ECO on the layout
+---------------------
+
+runs/layout_vtx4_eco1.png is drawn by ``make DESIGN=vtx4_eco1 floorplan-picture`` from run E6's final DEF against release 1.1's final DEF. It marks the 1,268 cells that the ECO added (fill and decap cells aside, since the fill step places them anew) and the 2,361 nets whose routes differ from the start's, 1,327 of them new. 523 of the added cells lie in the frame of the register block's cells, 125 within 50 um of the stream edge, and 620 elsewhere, most of them on the count's way from the west edge to the register block. Sign-off's ``goals`` counts 2,581 nets routed again by its own reading. No cell of the start moved or changed its master.
+
+The equivalence miss at its cause
+---------------------------------
+
+Runs E5 and E6 left 264 lane registers undecided in sign-off's ``equiv`` check, and the project's proof without an answer. The pending row blamed the check's solver and named the patched synthesis's larger miss (136 ps against 120 ps) as the reason why the lanes were built anew. We read both syntheses' reports, compared the two netlists register by register and made three attempts at the cause, each judged on the syntheses before any layout run. None of them can serve release 1.2, so no ECO layout and no whole sign-off ran for this work, and the layout of runs E5 and E6 stands.
+
+The latest paths
+~~~~~~~~~~~~~~~~
+
+Both syntheses miss the clock on the same path, from the avail unit's retire stage to the doorbell ready port ``db_ready``, whose output budget is 320 ps. The patch does not touch it. The estimate of the start's synthesis:
+
+.. code-block:: text
+
+   Path from u_avail.retire_word1$_DFFE_PP_/QN to db_ready: starts at 41.647, arrives at 228.351, is needed at 107.879, slack -120.471
+   127.096    3.3714    41.321     3  DFFHQNx2_ASAP7_75t_L (u_avail.retire_word1$_DFFE_PP_)
+   228.351    5.4212    18.845     0  INVx4_ASAP7_75t_SL (_191491_)
+
+and of the patched synthesis:
+
+.. code-block:: text
+
+   Path from u_avail.retire_queue[6]$_DFFE_PP_/QN to db_ready: starts at 8.222, arrives at 236.444, is needed at 100.854, slack -135.590
+    95.173    3.7407    42.951     2  DFFHQNx2_ASAP7_75t_L (u_avail.retire_queue[6]$_DFFE_PP_)
+   236.444    5.4914    63.141     0  AOI21x1_ASAP7_75t_SL (_175981_)
+
+Each path is six gates long, built from other gates in each run (tools/logs/eco1_synthesis_paths.txt holds both in full). The latest register-to-register paths lie elsewhere as well, -111.6 ps into ``u_rdpath.lookup_high`` in the start and -105.4 ps into ``u_avail.service_pointer`` in the patched synthesis, and no path through the byte count is among the latest of any kind. The larger miss therefore comes with the new netlist and does not cause it.
+
+Register by register
+~~~~~~~~~~~~~~~~~~~~
+
+``make DESIGN=vtx4_eco1 synth-cones`` (scripts/synth_cones.py) sums up each register's input cones by the function of each gate, its pins and what drives them, down to the registers, macros and ports at the edge, and compares the sums of the two syntheses by register name. Against the start's synthesis, ECO 1's patched synthesis changes the cones of 37,979 of the 40,574 registers (93.6%), or 31,296 (77.1%) if the clock's path through its gate is left aside. Every unit moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Same cones
+     - Different cones
+   * - each of lanes 0 to 2
+     - 27
+     - 4,302
+   * - lane 3
+     - 568
+     - 3,761
+   * - u_merge
+     - 264
+     - 4,515
+   * - u_rdpath
+     - 1,148
+     - 5,937
+   * - u_avail
+     - 179
+     - 3,149
+   * - u_commit
+     - 228
+     - 2,411
+   * - u_walk, u_wrpath, u_qctx, u_dirty
+     - 80
+     - 4,598
+   * - u_regs
+     - 36
+     - 702 (and 63 new)
+
+These registers would be the ECO's changed set: copying their cones replaces nearly the whole netlist, so eco/changed_registers.txt keeps the 33 registers that the RTL change reaches. ``tests/faults/synth_cones.sh`` shows the comparison finding a single rewired lane register in a copy of the start's synthesis, and no difference between that synthesis and itself.
+
+Three attempts
+~~~~~~~~~~~~~~
+
+``make eco1-trials`` synthesizes each trial patch of runs/eco1_trials with the release's script and settings and compares it with the start's synthesis (tools/logs/eco1_trials.txt). All ran at seven threads, like the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change against ECO 1
+     - Miss (ps)
+     - Cones differ
+     - Data cones differ
+   * - ECO 1 (runs E5, E6)
+     - none
+     - 136
+     - 93.60%
+     - 77.13%
+   * - read_register
+     - ``BYTE_COUNT`` read through a register of its own
+     - 134
+     - 95.49%
+     - 74.86%
+   * - stage_moved
+     - the counter adds the sum as it arrives, one stage earlier
+     - 128
+     - 95.62%
+     - 76.85%
+   * - one_counter
+     - the counter as one 32-bit sum
+     - 117
+     - 93.68%
+     - 76.84%
+   * - id_only
+     - only ``ID`` reads 0x56540002, no counter
+     - 153
+     - 90.36%
+     - 71.79%
+   * - old_id
+     - ECO 1 with ``ID`` left at 0x56540001
+     - 138
+     - 95.26%
+     - 77.08%
+
+1. The mends of the count. Registering the read path, moving a stage and leaving the counter's carry to synthesis are the changes that a late path through the count would call for. The last brought the miss to 117 ps, under the start's 120 ps, and still changed 93.7% of the cones. A miss under the start's does not bring the start's netlist back.
+2. The least patch. Any patch for ECO 1 has to change at least ``ID`` and the read multiplexer. Changing ``ID`` alone moved the miss to 153 ps, let the medium-effort build win over the high-effort one, and changed 90.4% of the cones. No patch of the flat text can keep the unchanged units as the start built them.
+3. The netlist structure. With the ten units kept as modules (tools/synth_units.tcl), and the patched run keeping the start's port times, nine of the eleven modules came out byte for byte the same, lanes included. Only ``vtx`` and ``vtx_regs``, which the patch edits, differ. The estimated miss was 30 ps for the start and 52 ps for the patch, whose latest path then runs through the count's sum at the top. This is the fix at the cause, but it needs release 1.1 synthesized by units, which is a new layout of ``vtx4`` and not the released one, so it cannot serve an ECO on release 1.1's layout.
+
+The proof was not run on attempts 2 and 3, since neither gives a changed set that an ECO of the frozen layout can copy. The rows ``vtx4_eco1:equiv:registers`` and ``equiv-eco1`` stay open with run E6's figures, and they now name the flat netlist as the cause. For the next base release, synthesis with the units kept would let an ECO copy the units that its patch touches and leave the rest as laid out. Release 1.2 is not signed off.

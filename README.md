@@ -53,10 +53,10 @@ Open, with their figures in [signoff/pending](signoff/pending):
 - Placed cells are about twice the plan's 78,000 ([Sizing by the first syntheses](runs/sizing.rst)).
 - `signoff run --release` was not run.
 
-**Release 1.2, ECO 1, is built and handed off, with one sign-off check open.** `vtx4_eco1` is `vtx4` with a transmitted-byte counter, `BYTE_COUNT` at 0x02C, added as a functional ECO on release 1.1's routed layout; `ID` reads 0x56540002 ([Release 1.2](doc/release_1.2.rst), [ECO 1](runs/eco1.rst)). `make eco1` rebuilds release 1.1's layout, checks it against its checksums and takes it through the ECO and the whole sign-off. Run E6, that command from a clean clone at commit "Try sign-off's two tool-limited checks again: the lane still reads byte 603 as 0x00...", gave `SIGNOFF OPEN vtx4_eco1: 29 passed; open: equiv` in 9,525 s of sign-off, with `frozen`, the four ECO goals and five faults of the project's own checks read and passed, setup +9.8 ps at SS and hold +6.1 ps at FF, IR drop 2.25% and mutants 28 of 30 with the counter in the draw. Every cell of the start kept its place and size: 1,268 cells were added and 220 removed, and 2,581 nets were routed again. The project's layout and netlist checks passed on its layout, and its hand-off views were written and read back. Run E5, at an earlier commit, built the same netlist and DEF byte for byte and gave the same figures, with `equiv` failing before its row was listed. Open for release 1.2:
+**Release 1.2, ECO 1, is built and handed off, and not signed off: no checker proves its netlist equal to its RTL.** `vtx4_eco1` is `vtx4` with a transmitted-byte counter, `BYTE_COUNT` at 0x02C, added as a functional ECO on release 1.1's routed layout; `ID` reads 0x56540002 ([Release 1.2](doc/release_1.2.rst), [ECO 1](runs/eco1.rst)). `make eco1` rebuilds release 1.1's layout, checks it against its checksums and takes it through the ECO and the whole sign-off. Run E6, that command from a clean clone at commit "Try sign-off's two tool-limited checks again: the lane still reads byte 603 as 0x00...", gave `SIGNOFF OPEN vtx4_eco1: 29 passed; open: equiv` in 9,525 s of sign-off, with `frozen`, the four ECO goals and five faults of the project's own checks read and passed, setup +9.8 ps at SS and hold +6.1 ps at FF, IR drop 2.25% and mutants 28 of 30 with the counter in the draw. Every cell of the start kept its place and size: 1,268 cells were added and 220 removed, and 2,581 nets were routed again ([the ECO's cells and rerouted nets](runs/layout_vtx4_eco1.png)). The project's layout and netlist checks passed on its layout, and its hand-off views were written and read back. Run E5, at an earlier commit, built the same netlist and DEF byte for byte and gave the same figures, with `equiv` failing before its row was listed. Open for release 1.2:
 
-- `vtx4_eco1:equiv:registers`: sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis, whose lanes are built another way than the start's. Those registers keep the start's cones gate for gate (`make same-cones`), and sign-off's `rtl` check passed.
-- `equiv-eco1`: the project's own proof of the ECO netlist gets no answer, since the synthesis hints do not reach a netlist made from two syntheses (tried with each synthesis's hints and with both, up to 3,600 s).
+- `vtx4_eco1:equiv:registers`: sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis, whose lanes are built another way than the start's. The cause is the project's flat netlist: any change of `vtx4`'s text redraws nearly the whole synthesis (93.6% of the registers' cones differ, 90.4% for a change of `ID` alone). Three attempts at that cause, judged on the syntheses, could not serve an ECO on release 1.1's layout; synthesis with the units kept, which left every unchanged unit byte for byte, is the fix for the next base release ([ECO 1](runs/eco1.rst), The equivalence miss at its cause). Those registers keep the start's cones gate for gate (`make same-cones`), and sign-off's `rtl` check passed.
+- `equiv-eco1`: the project's own proof of the ECO netlist gets no answer, for the same cause (tried with each synthesis's hints and with both, up to 3,600 s).
 
 Release 1.0, `vtx`, was signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair", and again with its changed inputs by run U at the release 1.1 commit ([Release 1.0](doc/release_1.0.rst)).
 
