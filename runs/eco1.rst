@@ -253,8 +253,8 @@ Three attempts
      - 95.26%
      - 77.08%
 
-1. The mends of the count. Registering the read path, moving a stage and leaving the counter's carry to synthesis are the changes that a late path through the count would call for. The last brought the miss to 117 ps, under the start's 120 ps, and still changed 93.7% of the cones. A miss under the start's does not bring the start's netlist back.
+1. The mends of the count. Registering the read path, moving a stage and leaving the counter's carry to synthesis are the changes that a late path through the count would call for. The last brought the miss to 117 ps, under the start's 120 ps, and still changed 93.7% of the cones. A miss under the start's does not bring the start's netlist back. To judge it on the proof as well, run E7, a copy of the project with one_counter in place of eco/rtl.patch ran ``make DESIGN=vtx4_eco1 equiv`` with seven threads. It rebuilt release 1.1's layout, which matched eco/start.sha256, and made the ECO with the same 33 changed registers (78 flops and 1,025 gates added, 220 removed, 19 start cells moved, 1,724 nets routed again). The proof ended at 839 s of its 900 with no relation found between the registers, as in run E6.
 2. The least patch. Any patch for ECO 1 has to change at least ``ID`` and the read multiplexer. Changing ``ID`` alone moved the miss to 153 ps, let the medium-effort build win over the high-effort one, and changed 90.4% of the cones. No patch of the flat text can keep the unchanged units as the start built them.
 3. The netlist structure. With the ten units kept as modules (tools/synth_units.tcl), and the patched run keeping the start's port times, nine of the eleven modules came out byte for byte the same, lanes included. Only ``vtx`` and ``vtx_regs``, which the patch edits, differ. The estimated miss was 30 ps for the start and 52 ps for the patch, whose latest path then runs through the count's sum at the top. This is the fix at the cause, but it needs release 1.1 synthesized by units, which is a new layout of ``vtx4`` and not the released one, so it cannot serve an ECO on release 1.1's layout.
 
-The proof was not run on attempts 2 and 3, since neither gives a changed set that an ECO of the frozen layout can copy. The rows ``vtx4_eco1:equiv:registers`` and ``equiv-eco1`` stay open with run E6's figures, and they now name the flat netlist as the cause. For the next base release, synthesis with the units kept would let an ECO copy the units that its patch touches and leave the rest as laid out. Release 1.2 is not signed off.
+The proof was not run on attempts 2 and 3. Attempt 2 changes more of the netlist than attempt 1, and attempt 3 has no ECO on release 1.1's layout to prove. The rows ``vtx4_eco1:equiv:registers`` and ``equiv-eco1`` stay open with run E6's figures, and they now name the flat netlist as the cause. For the next base release, synthesis with the units kept would let an ECO copy the units that its patch touches and leave the rest as laid out. Release 1.2 is not signed off.

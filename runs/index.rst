@@ -384,3 +384,13 @@ The runs of ``vtx4_eco1``, ECO 1 on the start that ``make DESIGN=vtx4 final`` re
      - 0
      - 43,423 (final, as run E5)
      - ECO 1
+   * - E7
+     - project copy at commit "Record the cause of ECO 1's equivalence miss...", with the trial patch one_counter in place of eco/rtl.patch, ``make DESIGN=vtx4_eco1 equiv``
+     - GDS, the project's proof (no answer after 839 s)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ECO 1
