@@ -77,7 +77,8 @@ What was run and what was not
 - ``make DESIGN=vtx4_eco1 handoff`` wrote the views from ECO 1's layout and read each one back, in the project's own build folder, whose netlist, DEF and scan chain list equal run E5's byte for byte (runs/signoff/run_e5_handoff.log).
 - The test command's dry run from a clean clone at the same commit passed 19 of its 20 steps in 47 minutes, beside run E5. The ECO's bench check failed there because it ran before the patched copy was made; that order is mended, and the step passed alone from a clean clone at the mended commit.
 - The test command's dry run from a clean clone at the commit that recorded run E6, with an empty HOME and ``build/`` on an empty folder: 20 of 20 steps, ECO 1's proof as its listed miss, in 2,964 s.
-- Not run: ``signoff run --release``, which allows nothing open.
+- The test command's dry run from a clean clone at commit "Record the cause of ECO 1's equivalence miss...", with ECO 1's part started beside ``vtx4``'s layout checks and the listed proof at 300 s: 20 of 20 steps in 1,807 s.
+- Not run: a whole sign-off after the pending rows were rewritten, since the layout did not change (run E6 read them with their 'tool:' reason), and ``signoff run --release``, which allows nothing open.
 
 Open
 ----

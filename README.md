@@ -64,7 +64,7 @@ RTL freeze is at commit "Count every read error and run a second flush for a req
 
 ## Build and test
 
-Test command: `make test` (CI). From a clean clone at the release 1.1 commit it passed all 18 steps, nine for each design, in 23 minutes. It now also runs ECO 1 on the layout that it routes for `vtx4`, with its lock, design and bench checks and its slack, and the proof of its netlist as a listed miss: from a clean clone at the ECO commit, beside the whole run E5, 19 of its 20 steps passed in 47 minutes; the ECO's bench check ran before the patched copy was made, which is mended and passed alone from a clean clone. CI then passed the whole command at the commit that recorded run E5, in 50 minutes, and a dry run from a clean clone at the commit that recorded run E6 (empty HOME, build/ on an empty folder) passed all 20 steps, the proof as its listed miss, in 49 minutes. With the listed proof of 15 minutes the command no longer keeps to 30 minutes. For each design it runs the flow to the final layout, slack in both modes and corners, the equivalence proof, early sign-off and the project's layout checks, with sign-off's lock, design and bench checks.
+Test command: `make test` (CI). For each design it runs the flow to the final layout, slack in both modes and corners, the equivalence proof, early sign-off and the project's layout checks, with sign-off's lock, design and bench checks. ECO 1 starts as soon as `vtx4`'s layout is routed, beside `vtx4`'s checks of it, with its lock, design and bench checks, its slack and the proof of its netlist as a listed miss. A dry run from a clean clone at commit "Record the cause of ECO 1's equivalence miss..." (empty HOME, build/ on an empty folder) passed all 20 steps in 1,807 s, 7 s over the aim of 30 minutes, with ECO 1's part last to end. The listed proof gets 300 s of that, since it gave no answer in 900 s or 3,600 s, and the whole sign-off keeps its 900 s. Before ECO 1 started early and the proof was cut, the command took 49 minutes.
 
 Both designs are built from the same RTL, each with its lane count in config/, its flow settings in flow/DESIGN.mk and its sign-off configuration in signoff/DESIGN.toml. `make signoff` rebuilds the default design to GDS and runs the whole sign-off and the project's checks. For `vtx4` this takes about 2.5 hours at three sign-off jobs and about 28 GB, alone on the machine. `make handoff` writes the hand-off views, and `DESIGN=vtx` selects release 1.0's design.
 
