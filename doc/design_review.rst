@@ -362,7 +362,7 @@ A review of release 1.2 found the three faults below.
      - The test command ran for 49 minutes against its aim of 30. 15 minutes of that was the listed ECO proof, which ends without an answer, and ECO 1 waited for every check of ``vtx4`` although it needs only its routed layout.
      - medium
      - ECO 1's part starts as soon as ``vtx4``'s layout is routed, beside ``vtx4``'s checks of that layout. The listed proof gets 300 s in CI, since it gave no answer in 900 s or 3,600 s, and the whole sign-off keeps its 900 s. The README gives the time of the command and the step that stands outside the aim.
-     - ``make test`` dry run from a clean clone (README)
+     - ``make test`` dry run from a clean clone: 20 of 20 steps in 1,807 s (README)
    * - W3
      - runs/layout_vtx4_eco1.png showed only the macros, straps and pin strips, which the ECO does not change, so it looked the same as release 1.1's picture.
      - low

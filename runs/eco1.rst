@@ -148,7 +148,7 @@ runs/layout_vtx4_eco1.png is drawn by ``make DESIGN=vtx4_eco1 floorplan-picture`
 The equivalence miss at its cause
 ---------------------------------
 
-Runs E5 and E6 left 264 lane registers undecided in sign-off's ``equiv`` check, and the project's proof without an answer. The pending row blamed the check's solver and named the patched synthesis's larger miss (136 ps against 120 ps) as the reason why the lanes were built anew. We read both syntheses' reports, compared the two netlists register by register and made three attempts at the cause, each judged on the syntheses before any layout run. None of them can serve release 1.2, so no ECO layout and no whole sign-off ran for this work, and the layout of runs E5 and E6 stands.
+Runs E5 and E6 left 264 lane registers undecided in sign-off's ``equiv`` check, and the project's proof without an answer. The pending row blamed the check's solver and named the patched synthesis's larger miss (136 ps against 120 ps) as the reason why the lanes were built anew. We read both syntheses' reports, compared the two netlists register by register and made three attempts at the cause, each judged on the syntheses before any layout run. None of them can serve release 1.2. The one ECO layout of this work, run E7, served the proof of the first attempt, no whole sign-off ran, and the layout of runs E5 and E6 stands.
 
 The latest paths
 ~~~~~~~~~~~~~~~~
