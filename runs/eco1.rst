@@ -207,7 +207,7 @@ Register by register
      - 36
      - 702 (and 63 new)
 
-These registers would be the ECO's changed set: copying their cones replaces nearly the whole netlist, so eco/changed_registers.txt keeps the 33 registers that the RTL change reaches. ``tests/faults/synth_cones.sh`` shows the comparison finding a single rewired lane register in a copy of the start's synthesis, and no difference between that synthesis and itself.
+These registers would be the ECO's changed set (``synth_changed_registers.txt`` in the build folder). Copying their cones would replace nearly the whole netlist, so eco/changed_registers.txt keeps the 33 registers that the RTL change reaches, and the ECO's cones, its [frozen] exceptions and its four goals stay those of runs E5 and E6. ``tests/faults/synth_cones.sh`` shows the comparison finding a single rewired lane register in a copy of the start's synthesis, and no difference between that synthesis and itself.
 
 Three attempts
 ~~~~~~~~~~~~~~
