@@ -153,23 +153,34 @@ Runs E5 and E6 left 264 lane registers undecided in sign-off's ``equiv`` check, 
 The latest paths
 ~~~~~~~~~~~~~~~~
 
-Both syntheses miss the clock on the same path, from the avail unit's retire stage to the doorbell ready port ``db_ready``, whose output budget is 320 ps. The patch does not touch it. The estimate of the start's synthesis:
+Both syntheses miss the clock on the same path, from the avail unit's retire stage to the doorbell ready port ``db_ready``, whose output budget is 320 ps. The patch does not touch it. The estimates of the two syntheses, in ps from the clock edge at the registers:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   Path from u_avail.retire_word1$_DFFE_PP_/QN to db_ready: starts at 41.647, arrives at 228.351, is needed at 107.879, slack -120.471
-   127.096    3.3714    41.321     3  DFFHQNx2_ASAP7_75t_L (u_avail.retire_word1$_DFFE_PP_)
-   228.351    5.4212    18.845     0  INVx4_ASAP7_75t_SL (_191491_)
+   * - Synthesis
+     - Start register
+     - Gates
+     - Starts
+     - Arrives
+     - Needed
+     - Slack
+   * - start
+     - ``u_avail.retire_word1``
+     - AOI211, AND3, NOR3, AOI21, INV, INV
+     - 41.6
+     - 228.4
+     - 107.9
+     - -120.5
+   * - patched
+     - ``u_avail.retire_queue[6]``
+     - XOR2, AND4, INV, OR3, AND3, AOI21
+     - 8.2
+     - 236.4
+     - 100.9
+     - -135.6
 
-and of the patched synthesis:
-
-.. code-block:: text
-
-   Path from u_avail.retire_queue[6]$_DFFE_PP_/QN to db_ready: starts at 8.222, arrives at 236.444, is needed at 100.854, slack -135.590
-    95.173    3.7407    42.951     2  DFFHQNx2_ASAP7_75t_L (u_avail.retire_queue[6]$_DFFE_PP_)
-   236.444    5.4914    63.141     0  AOI21x1_ASAP7_75t_SL (_175981_)
-
-Each path is six gates long, built from other gates in each run (tools/logs/eco1_synthesis_paths.txt holds both in full). The latest register-to-register paths lie elsewhere as well, -111.6 ps into ``u_rdpath.lookup_high`` in the start and -105.4 ps into ``u_avail.service_pointer`` in the patched synthesis, and no path through the byte count is among the latest of any kind. The larger miss therefore comes with the new netlist and does not cause it.
+Each path is six gates long, built from other gates in each run (tools/logs/eco1_synthesis_paths.txt holds the report lines of both). The latest register-to-register paths lie elsewhere as well, -111.6 ps into ``u_rdpath.lookup_high`` in the start and -105.4 ps into ``u_avail.service_pointer`` in the patched synthesis, and no path through the byte count is among the latest of any kind. The larger miss therefore comes with the new netlist and does not cause it.
 
 Register by register
 ~~~~~~~~~~~~~~~~~~~~
