@@ -57,6 +57,19 @@ package vtx_model;
   int drops_expected;
   int frames_on_stream;          // since the last reset or clear of FRAME_COUNT
 
+  // Beats accepted on the stream since the last core reset or clear of BYTE_COUNT, in order. After a clear in
+  // mid-traffic the first beat that the counter holds is only known to lie between two of them, until a read
+  // narrows it down.
+  realtime beat_times[$];
+  int beat_bytes[$];
+  int byte_first_low;
+  int byte_first_high;
+  realtime count_delay_ns = 4 * 0.714;     // four clk_core cycles
+  realtime access_request_ns;              // reg_req and reg_ack rises of the write being applied
+  realtime access_acknowledge_ns;
+  realtime clear_window_low;               // window of the last BYTE_COUNT clear
+  realtime clear_window_high;
+
   localparam int KIND_USED   = 1;
   localparam int KIND_SHADOW = 2;
   int line_owner [longint unsigned];   // kind * 1024 + queue, for lines of used and shadow rings
@@ -80,6 +93,7 @@ package vtx_model;
       dirty_enable = 0;
       drops_expected = 0;
       frames_on_stream = 0;
+      forget_beats();
     endfunction
 
     // HELPERS
@@ -261,7 +275,7 @@ package vtx_model;
     static function bit is_mapped(bit [11:0] address);
       case (address)
         REG_ID, REG_CONFIG, REG_CONTROL, REG_DIRTY_BASE_LO, REG_DIRTY_BASE_HI, REG_DIRTY_CONTROL,
-        REG_DROP_COUNT, REG_ERROR_COUNT, REG_FRAME_COUNT, REG_QUEUE_SELECT, REG_Q_CONTROL, REG_Q_SIZE,
+        REG_DROP_COUNT, REG_ERROR_COUNT, REG_FRAME_COUNT, REG_BYTE_COUNT, REG_QUEUE_SELECT, REG_Q_CONTROL, REG_Q_SIZE,
         REG_Q_DESC_LO, REG_Q_DESC_HI, REG_Q_AVAIL_LO, REG_Q_AVAIL_HI, REG_Q_USED_LO, REG_Q_USED_HI,
         REG_Q_SHADOW_LO, REG_Q_SHADOW_HI, REG_Q_AVAIL_INDEX, REG_Q_LAST_AVAIL, REG_Q_USED_INDEX,
         REG_Q_SHADOW_INDEX:
@@ -364,6 +378,7 @@ package vtx_model;
         REG_DIRTY_CONTROL:   dirty_enable = data[0];
         REG_DROP_COUNT:      drops_expected = 0;
         REG_FRAME_COUNT:     frames_on_stream = 0;
+        REG_BYTE_COUNT:      clear_bytes(access_request_ns, access_acknowledge_ns);
         REG_QUEUE_SELECT:    queue_select = data[7:0];
         REG_Q_SIZE:          queue.size = data[15:0];
         REG_Q_DESC_LO:       queue.desc_base[31:0] = {data[31:4], 4'h0};
@@ -465,6 +480,111 @@ package vtx_model;
       else
         bench::fail($sformatf("lane %0d sent an unexpected frame of %0d bytes, expected one of:%s", lane, bytes.size(),
                               candidates));
+    endfunction
+
+    // BYTE_COUNT
+    static function void forget_beats();
+      beat_times.delete();
+      beat_bytes.delete();
+      byte_first_low = 0;
+      byte_first_high = 0;
+    endfunction
+
+    static function void stream_beat(bit [63:0] keep);
+      beat_times.push_back($realtime);
+      beat_bytes.push_back($countones(keep));
+    endfunction
+
+    // Beats accepted at or before a time.
+    static function int beats_until(realtime limit);
+      int count;
+      count = 0;
+      while (count < beat_times.size() && beat_times[count] <= limit)
+        count++;
+      return count;
+    endfunction
+
+    static function int beats_between(realtime low, realtime high);
+      return beats_until(high) - beats_until(low);
+    endfunction
+
+    // True when every clk_core edge from low to high accepted a beat.
+    static function bit beat_each_cycle(realtime low, realtime high, realtime period);
+      realtime previous;
+      previous = low;
+      foreach (beat_times[i]) begin
+        if (beat_times[i] < low)
+          continue;
+        if (beat_times[i] > high)
+          break;
+        if (beat_times[i] - previous > period + 0.001)
+          return 0;
+        previous = beat_times[i];
+      end
+      return high - previous <= period + 0.001;
+    endfunction
+
+    // The counter keeps the beats from one accepted four cycles before the write's reg_req or later, up to
+    // its reg_ack. Older beats cannot count any more and are dropped.
+    static function void clear_bytes(realtime request_ns, realtime acknowledge_ns);
+      int older;
+      clear_window_low = request_ns - count_delay_ns;
+      clear_window_high = acknowledge_ns;
+      older = beats_until(clear_window_low);
+      byte_first_low = 0;
+      byte_first_high = beats_until(clear_window_high) - older;
+      repeat (older) begin
+        void'(beat_times.pop_front());
+        void'(beat_bytes.pop_front());
+      end
+    endfunction
+
+    // A read holds the beats from the first counted one up to a cut. Every beat accepted four cycles or more
+    // before reg_req rose is in, and none accepted after reg_ack rose.
+    static function void check_byte_read(bit [31:0] value, realtime request_ns, realtime acknowledge_ns);
+      int cut_low;
+      int cut_high;
+      int matched_low;
+      int matched_high;
+      longint lowest;
+      longint highest;
+      cut_low = beats_until(request_ns - count_delay_ns);
+      cut_high = beats_until(acknowledge_ns);
+      matched_low = -1;
+      matched_high = -1;
+      lowest = -1;
+      highest = -1;
+      for (int first = byte_first_low; first <= byte_first_high; first++) begin
+        longint sum;
+        int cut;
+        sum = 0;
+        cut = first > cut_low ? first : cut_low;
+        for (int i = first; i < cut; i++)
+          sum += beat_bytes[i];
+        for (; cut <= cut_high; cut++) begin
+          if (cut > first && cut > cut_low)
+            sum += beat_bytes[cut - 1];
+          if (lowest < 0 || sum < lowest)
+            lowest = sum;
+          if (sum > highest)
+            highest = sum;
+          if (32'(sum) == value) begin
+            if (matched_low < 0)
+              matched_low = first;
+            matched_high = first;
+          end
+        end
+      end
+      if (matched_low < 0) begin
+        if (lowest == highest)
+          bench::fail($sformatf("BYTE_COUNT reads %0d, %0d expected", value, lowest));
+        else
+          bench::fail($sformatf("BYTE_COUNT reads %0d, which is no run of the accepted beats between %0d and %0d bytes",
+                                value, lowest, highest));
+        return;
+      end
+      byte_first_low = matched_low;
+      byte_first_high = matched_high;
     endfunction
 
     // HOST WRITES
@@ -708,6 +828,7 @@ package vtx_model;
       dirty_enable = 0;
       drops_expected = 0;
       frames_on_stream = 0;
+      forget_beats();
     endfunction
 
     static function void learn_indices(int q, bit [15:0] last_avail, bit [15:0] used_index);

@@ -261,6 +261,12 @@ module vtx_tb;
   bit [31:0]  answer_data;
   bit         answer_error;
   bit         answer_done;
+  realtime    answer_request_ns;
+  realtime    answer_acknowledge_ns;
+  realtime    acknowledge_rise_ns = 0.0;
+
+  always @(posedge reg_ack)
+    acknowledge_rise_ns = $realtime;
 
   initial begin
     forever begin
@@ -303,6 +309,8 @@ module vtx_tb;
       end
       answer_data = reg_rdata;
       answer_error = reg_err;
+      answer_request_ns = started_ns;
+      answer_acknowledge_ns = acknowledge_rise_ns;
       reg_req = 1'b0;
       do begin
         @(negedge clk_reg);
@@ -310,8 +318,11 @@ module vtx_tb;
       end while (rst_reg_n && reg_ack !== 1'b0 && waited < 1000);
       answer_done = rst_reg_n;
       // The register port answers reg_err while it still sees the core in reset.
-      if (answer_done && we && !(answer_error && (started_ns < core_release_ns + 100.0 || !rst_core_n)))
+      if (answer_done && we && !(answer_error && (started_ns < core_release_ns + 100.0 || !rst_core_n))) begin
+        vtx_model::access_request_ns = answer_request_ns;
+        vtx_model::access_acknowledge_ns = answer_acknowledge_ns;
         void'(model::register_write(address, data, answer_error));
+      end
       requests_completed++;
     end
   end
@@ -344,6 +355,12 @@ module vtx_tb;
     read_reg(address, data);
     if ((data & mask) != (expected & mask))
       bench::fail($sformatf("register 0x%03h reads 0x%08h, 0x%08h expected (mask 0x%08h)", address, data, expected, mask));
+  endtask
+
+  task automatic check_byte_count();
+    bit [31:0] value;
+    read_reg(REG_BYTE_COUNT, value);
+    model::check_byte_read(value, answer_request_ns, answer_acknowledge_ns);
   endtask
 
   task automatic write_reg(input bit [11:0] address, input bit [31:0] data);
@@ -476,6 +493,7 @@ module vtx_tb;
     bit [31:0] config_value;
     model::init();
     guest::init();
+    vtx_model::count_delay_ns = 4 * core_period_ns;
     reset_both(40.0);
     wait_cycles(20);
     expect_reg(REG_ID, ID_VALUE);
@@ -542,6 +560,7 @@ module vtx_tb;
     expect_reg(REG_DROP_COUNT, vtx_model::drops_expected);
     expect_reg(REG_ERROR_COUNT, error_responses - errors_at_reset);
     expect_reg(REG_FRAME_COUNT, vtx_model::frames_on_stream);
+    check_byte_count();
     if (vtx_model::dirty_enable) begin
       flush_dirty_log();
       model::check_bitmap();

@@ -10,6 +10,7 @@ package vtx_tb_pkg;
   localparam logic [11:0] REG_DROP_COUNT      = 12'h020;
   localparam logic [11:0] REG_ERROR_COUNT     = 12'h024;
   localparam logic [11:0] REG_FRAME_COUNT     = 12'h028;
+  localparam logic [11:0] REG_BYTE_COUNT      = 12'h02C;
   localparam logic [11:0] REG_QUEUE_SELECT    = 12'h040;
   localparam logic [11:0] REG_Q_CONTROL       = 12'h080;
   localparam logic [11:0] REG_Q_SIZE          = 12'h084;
@@ -26,7 +27,7 @@ package vtx_tb_pkg;
   localparam logic [11:0] REG_Q_USED_INDEX    = 12'h0B0;
   localparam logic [11:0] REG_Q_SHADOW_INDEX  = 12'h0B4;
 
-  localparam logic [31:0] ID_VALUE = 32'h5654_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5654_0002;
 
   // DESCRIPTOR AND HEADER FORMATS
   localparam int DESC_NEXT     = 1;

@@ -42,6 +42,7 @@ module vtx_tb_stream
     end
     else begin
       if (tvalid && tready) begin
+        model::stream_beat(tkeep);
         if (tid >= vtx_model::lanes)
           bench::fail($sformatf("stream word on tid %0d, with %0d lanes", tid, vtx_model::lanes));
         else begin

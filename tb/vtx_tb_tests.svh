@@ -198,6 +198,60 @@
     wait_done();
   endtask
 
+  // BYTE_COUNT is cleared while staged one-word frames of distinct lengths leave back to back, so that a beat
+  // meets the clear in the counter whichever cycle the clear takes effect in. Each lane serves three fresh
+  // queues, which keeps its eight frame slots full.
+  task automatic clear_during_burst();
+    int lanes;
+    int lengths[$];
+    int idle;
+    realtime low;
+    realtime high;
+    lanes = vtx_model::lanes;
+    for (int length = 1; length <= 12 * lanes; length++)
+      lengths.push_back(length);
+    for (int i = lengths.size() - 1; i > 0; i--) begin
+      int other;
+      int swap;
+      other = bench::random_range(0, i);
+      swap = lengths[i];
+      lengths[i] = lengths[other];
+      lengths[other] = swap;
+    end
+    tready_mode = 2;
+    for (int q = lanes; q < 4 * lanes; q++) begin
+      guest::place(q, 16, 0);
+      program_queue(q);
+      for (int k = 0; k < 4; k++)
+        void'(guest::add_frame(q, lengths.pop_front(), 0));
+      guest::publish(q);
+      ring_published(q);
+    end
+    idle = 0;
+    while (idle < 300) begin
+      @(posedge clk_core);
+      idle = (reads_outstanding == 0 && doorbells.size() == 0) ? idle + 1 : 0;
+    end
+
+    // tready rises at a falling edge of clk_reg and the write is raised at the next one, so the beats run
+    // from before the clear's window opens, four cycles ahead of reg_req.
+    @(negedge clk_reg);
+    tready_mode = 0;
+    @(posedge clk_reg);
+    write_reg(REG_BYTE_COUNT, bench::random_word());
+
+    // The clear takes effect by reg_ack at the latest, so the beat that meets it was accepted between four
+    // cycles before reg_req and four cycles before reg_ack.
+    low = vtx_model::clear_window_low;
+    high = vtx_model::clear_window_high - vtx_model::count_delay_ns;
+    bench::note($sformatf("BYTE_COUNT cleared with %0d beats in the %0d cycles where a beat meets the clear",
+                          model::beats_between(low, high), int'($floor((high - low) / core_period_ns))));
+    if (!model::beat_each_cycle(low, high, core_period_ns))
+      bench::fail("the burst left a cycle without a beat where a beat can meet the clear");
+    wait_done();
+    check_byte_count();
+  endtask
+
   task automatic test_merge();
     real rate_full;
     real ideal_full;
@@ -209,6 +263,7 @@
     end
     merge_phase(1024, 5, rate_full, ideal_full);
     merge_phase(1000, 5, rate_partial, ideal_partial);
+    clear_during_burst();
     if (rate_full / ideal_full <= rate_partial / ideal_partial) begin
       $display("FIGURE merge_bytes_per_cycle %0.3f", rate_full);
       $display("FIGURE merge_ideal_bytes_per_cycle %0.3f", ideal_full);
@@ -995,6 +1050,7 @@
     expect_reg(REG_DROP_COUNT, 0);
     expect_reg(REG_ERROR_COUNT, 0);
     expect_reg(REG_FRAME_COUNT, 0);
+    expect_reg(REG_BYTE_COUNT, 0);
     expect_reg(REG_QUEUE_SELECT, 0);
 
     // global registers, their reserved bits and refused values
@@ -1012,7 +1068,7 @@
     expect_reg(REG_QUEUE_SELECT, 32'h0000_00FF);
 
     // unmapped and unaligned addresses
-    unmapped = '{12'h00C, 12'h01C, 12'h02C, 12'h030, 12'h044, 12'h07C, 12'h0B8, 12'h0FC, 12'h100, 12'h800, 12'hFFC,
+    unmapped = '{12'h00C, 12'h01C, 12'h030, 12'h038, 12'h044, 12'h07C, 12'h0B8, 12'h0FC, 12'h100, 12'h800, 12'hFFC,
                  12'h001, 12'h002, 12'h003, 12'h085, 12'h0AA};
     foreach (unmapped[i]) begin
       read_refused(unmapped[i]);
@@ -1111,6 +1167,33 @@
     write_reg(REG_ERROR_COUNT, 0);
     expect_reg(REG_ERROR_COUNT, 0);
     errors_at_reset = error_responses;
+    check_byte_count();
+    write_reg(REG_BYTE_COUNT, 32'hFFFF_FFFF);
+    expect_reg(REG_BYTE_COUNT, 0);
+
+    // BYTE_COUNT read and cleared in mid-traffic, with tready at random
+    for (int q = 6; q < 10; q++) begin
+      guest::place(q, 64, 0);
+      program_queue(q);
+    end
+    tready_mode = 1;
+    for (int q = 5; q < 10; q++) begin
+      for (int k = 0; k < 6; k++)
+        random_chain(q, 2000);
+      guest::publish(q);
+      ring_published(q);
+    end
+    while (vtx_model::beat_times.size() < 20)
+      @(posedge clk_core);
+    for (int i = 0; i < 6; i++) begin
+      check_byte_count();
+      if (i == 2)
+        write_reg(REG_BYTE_COUNT, bench::random_word());
+      repeat (bench::random_range(0, 3)) @(posedge clk_reg);
+    end
+    wait_done();
+    tready_mode = 0;
+    check_byte_count();
   endtask
 
   // RESETS
@@ -1127,27 +1210,37 @@
     program_queue(q);
   endtask
 
+  // Until the register side has seen the core's reset end, up to three clk_reg cycles, a request is
+  // refused with reg_err and zero data (Interface, Resets). A refused request is raised again after that.
+  task automatic read_after_reset(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    bit done;
+    reg_access(0, address, 0, value, error, done);
+    if (done && error && value == 0) begin
+      repeat (4) @(posedge clk_reg);
+      reg_access(0, address, 0, value, error, done);
+    end
+    if (!done || error)
+      bench::fail($sformatf("read of 0x%03h raised in the first cycle after a reset: done %0d, reg_err %0d", address, done,
+                            error));
+  endtask
+
+  // BYTE_COUNT read in the first cycle after a reset. A core reset clears it, and a register reset keeps it.
+  task automatic count_after_reset();
+    bit [31:0] value;
+    read_after_reset(REG_BYTE_COUNT, value);
+    model::check_byte_read(value, answer_request_ns, answer_acknowledge_ns);
+  endtask
+
   // A doorbell and a register read raised in the first cycle of each clock after the reset ends.
   task automatic first_cycle_access(int q);
     bit [31:0] value;
-    bit error;
-    bit done;
     int waited;
     ring(q, 0);
-    fork
-      begin
-        reg_access(0, REG_ID, 0, value, error, done);
-        // Until the register side has seen the core's reset end, up to three clk_reg cycles, a request is
-        // refused with reg_err and zero data (Interface, Resets). A refused request is raised again after that.
-        if (done && error && value == 0) begin
-          repeat (4) @(posedge clk_reg);
-          reg_access(0, REG_ID, 0, value, error, done);
-        end
-        if (!done || error || value != ID_VALUE)
-          bench::fail($sformatf("ID read raised in the first cycle after the reset: done %0d, reg_err %0d, data 0x%08h",
-                                done, error, value));
-      end
-    join
+    count_after_reset();
+    read_after_reset(REG_ID, value);
+    if (value != ID_VALUE)
+      bench::fail($sformatf("ID reads 0x%08h after the reset", value));
     waited = 0;
     while (doorbells.size() > 0 && waited < 400) begin
       @(posedge clk_core);
@@ -1220,6 +1313,7 @@
         bench::fail($sformatf("no %s address offered before the reset", channel == 0 ? "read" : "write"));
       wait_cycles(3);
       reset_core();
+      count_after_reset();
       wait_cycles(40);
       arready_percent = 100;
       awready_percent = 100;
@@ -1253,6 +1347,7 @@
         bench::fail($sformatf("write phase %0d never reached before the reset", phase));
       #(bench::random_range(0, 700) / 1000.0);
       reset_core();
+      count_after_reset();
       awready_percent = 100;
       wready_percent = 100;
       write_delay_min = 1;
@@ -1319,6 +1414,7 @@
         reset_reg();
       end
     join
+    count_after_reset();
     reg_access(0, REG_CONTROL, 0, value, error, done);
     if (!done || error || value != 4)
       bench::fail($sformatf("first read after a register reset in phase %0d: done %0d, reg_err %0d, CONTROL 0x%08h", phase,
@@ -1334,6 +1430,9 @@
       program_queue(q);
     end
     traffic(0, 4, 4, 2500);
+    // The resets come once frames are on the stream, so that the count they keep is not zero.
+    while (vtx_model::beat_times.size() < 8)
+      @(posedge clk_core);
     for (int phase = 0; phase < 4; phase++)
       reset_reg_in_phase(phase);
 
@@ -1347,6 +1446,7 @@
         reset_reg();
       end
     join
+    count_after_reset();
     write_reg(REG_QUEUE_SELECT, 3);
     expect_reg(REG_QUEUE_SELECT, 3);
     expect_reg(REG_DIRTY_BASE_HI, 32'h0000_7F00);
@@ -1359,6 +1459,15 @@
     bit [31:0] value;
     bit error;
     bit done;
+    // Bytes on the stream before the first reset, so that its clear shows.
+    for (int q = 4; q < 8; q++) begin
+      guest::place(q, 16, 0);
+      program_queue(q);
+    end
+    traffic(4, 4, 2, 600);
+    wait_done();
+    check_byte_count();
+
     start = core_cycle;
     expect_reg(REG_ID, ID_VALUE);
     length = int'(core_cycle - start) + 4;
@@ -1393,14 +1502,10 @@
           endcase
         end
       join
-      reg_access(0, REG_QUEUE_SELECT, 0, value, error, done);
-      if (done && error && value == 0) begin
-        repeat (4) @(posedge clk_reg);
-        reg_access(0, REG_QUEUE_SELECT, 0, value, error, done);
-      end
-      if (!done || error || value != 0)
-        bench::fail($sformatf("after resets at cycle %0d of a write: done %0d, reg_err %0d, QUEUE_SELECT 0x%08h", step, done,
-                       error, value));
+      count_after_reset();
+      read_after_reset(REG_QUEUE_SELECT, value);
+      if (value != 0)
+        bench::fail($sformatf("after resets at cycle %0d of a write: QUEUE_SELECT 0x%08h", step, value));
     end
 
     // clean traffic afterwards
