@@ -118,7 +118,7 @@ Batching
 
 The batcher reads records in order into its decode register, with one skid register behind it for the read already in flight. It looks up the queue's shadow base (kept for the last queue read, otherwise read from ``u_shadow_base``) and computes the used entry address (used base + 4 + 8 x slot) and the descriptor address (shadow base + 16 x slot), with slot = n mod size.
 
-A batch holds consecutive records of one queue whose used entries start in one 64-byte line and whose descriptors lie in one line. It is closed when the next record does not fit, when no record is on its way, or when its last entry straddles a line. A straddling entry always starts at byte 60 of its line, because the used base is 4-byte aligned. Its id goes in the batch's used write and its length in a second write at byte 0 of the next line. A batch is therefore at most four completions, and it sends:
+A batch holds consecutive records of one queue whose used entries start in one 64-byte line and whose descriptors lie in one line. It is closed when the next record does not fit, when no record is on its way, or when its last entry straddles a line. A straddling entry always starts at byte 60 of its line, because the used base is 4-byte aligned. Its id goes in the batch's used write and its zero length in a second write at byte 0 of the next line. A batch is therefore at most four completions, and it sends:
 
 .. list-table::
    :header-rows: 1
@@ -128,21 +128,20 @@ A batch holds consecutive records of one queue whose used entries start in one 6
      - Data
    * - used
      - the used entries' line
-     - ``{id, len}`` of each entry, strobes on its 8 bytes (4 for a straddling entry)
+     - ``{id, len 0}`` of each entry, strobes on its 8 bytes (4 for a straddling entry)
    * - used tail
      - the next line, only after a straddling entry
-     - ``len`` at bytes 0 to 3
+     - ``len`` 0 at bytes 0 to 3
    * - shadow
      - the descriptors' line
-     - ``{addr 0, len, id, flags}`` of each descriptor, strobes on its 16 bytes
+     - ``{addr 0, len, id, flags}`` of each descriptor with the chain's length, strobes on its 16 bytes
 
 Every write is one beat (``awlen`` 0) on a 64-byte aligned address, so no write crosses 4 KB. The batcher sends one batch at a time. A batch takes about four cycles plus one a record, which is well above the rate of frames from the lanes.
 
 The open batch holds only the fields that vary, and the beats are built from them while the batch is sent:
 
-- the 16-bit id or length of each 4-byte lane of the used line, with a flag for each lane written (the upper 16 bits of every lane are zero),
-- the id, length and wrap counter of each of the four descriptor positions, with a flag for each position written,
-- the length of a straddling entry, for the tail write.
+- the 16-bit id of each 4-byte lane of the used line that holds an id, with a flag for each lane written (every other bit of the line is zero),
+- the id, length and wrap counter of each of the four descriptor positions, with a flag for each position written.
 
 Write IDs
 ~~~~~~~~~

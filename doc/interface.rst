@@ -176,8 +176,8 @@ Completions
 
 Every chain, sent or dropped, is completed in avail order within its queue. For completion number n of a queue (n counts from ``Q_USED_INDEX`` at enable, modulo 65536), with ring size S:
 
-- The used entry ``{id = head, len}`` (two little-endian 32-bit fields) is written at used base + 4 + 8 * (n mod S). ``len`` is the chain's total byte count for a sent frame and 0 for a dropped one.
-- The packed descriptor ``{addr = 0, len, id = head, flags}`` (8, 4, 2 and 2 bytes, little-endian) is written at shadow base + 16 * (n mod S). ``flags`` has AVAIL (bit 7) and USED (bit 15) both equal to the wrap counter, which is set to 1 when ``Q_USED_INDEX`` is written and flips each time n mod S returns to 0. ``Q_SHADOW_INDEX`` reads n.
+- The used entry ``{id = head, len = 0}`` (two little-endian 32-bit fields) is written at used base + 4 + 8 * (n mod S). ``len`` is 0 because a transmit chain has no device-writable buffer.
+- The packed descriptor ``{addr = 0, len, id = head, flags}`` (8, 4, 2 and 2 bytes, little-endian) is written at shadow base + 16 * (n mod S). Its ``len`` is the chain's total byte count for a sent frame and 0 for a dropped one. ``flags`` has AVAIL (bit 7) and USED (bit 15) both equal to the wrap counter, which is set to 1 when ``Q_USED_INDEX`` is written and flips each time n mod S returns to 0. ``Q_SHADOW_INDEX`` reads n.
 - The guest's used index (2 bytes at used base + 2) is written with n + 1, or a later value, only after the write responses of the used entry and the packed descriptor of completion n, and of every earlier completion of that queue, have returned. A queue has at most one used-index write in flight, and the index written never steps back. ``Q_USED_INDEX`` reads the last index whose write has its response.
 
 Writes are gathered a queue at a time by 64-byte line, so one write beat can carry up to eight used entries or four packed descriptors. A used entry that straddles a 64-byte line or a 4 KB page is written in two parts, and counts as posted only once both have their responses. The order of writes to different addresses is free.
