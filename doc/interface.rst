@@ -143,11 +143,11 @@ Both resets assert asynchronously and are released through a synchronizer in eac
      - the register port and both ends of the register handshake
      - all core state and the global registers
 
-20 ns is five ``clk_reg`` periods. It covers the register domain's synchronizer (three ``clk_reg`` periods) with a period to spare each side, the core domain's synchronizer, and at least one clock edge for every synchronous reset.
+20 ns is five ``clk_reg`` periods. It covers the register domain's synchronizer (three ``clk_reg`` periods) with a period to spare each side, the core domain's synchronizer, and at least one clock edge for every synchronous reset. Either clock may run slower than its listed period. Each reset then stays low for at least five periods of the slower clock.
 
 ``rst_core_n`` is a device reset. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it, because neither AXI4 nor the stream can abort a transfer in flight (W carries no ID, a read ID is reused, a cut frame has no ``tlast``). After a core reset every queue is disabled, and software must program each queue again before it enables it, because indices and bases in SRAM are not reset. Dirty marks still held in the coalescing table are lost, so the hypervisor must treat every page of each used ring as dirty.
 
-While the core domain is in reset, and until the register side has seen the core's reset end (up to three ``clk_reg`` cycles after ``rst_core_n`` rises), a register request is answered at once with ``reg_err`` high and ``reg_rdata`` zero, and nothing is forwarded. A register access in flight when either reset asserts may or may not take effect in the core (the order is free), and its acknowledge is lost if ``rst_reg_n`` asserted. A request raised in the first cycle after a reset ends is held by the requester until the synchronized reset releases and is then served.
+While the core domain is in reset, and until the register side has seen the core's reset end (up to three ``clk_reg`` cycles after ``rst_core_n`` rises), a register request is answered at once with ``reg_err`` high and ``reg_rdata`` zero, and nothing is forwarded. A register access in flight when either reset asserts may or may not take effect in the core (the order is free), and its acknowledge is lost if ``rst_reg_n`` asserted. A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester until the synchronized reset releases and is then served.
 
 Doorbells and queue processing
 ------------------------------
@@ -163,7 +163,7 @@ A doorbell is a prefetch hit when its queue's next head is already held. This ha
 Frames
 ------
 
-A chain is read into the descriptor window and walked to its end before its first buffer read is issued. The block then reserves the frame's whole space in its lane and reads the buffers. Each buffer read is split so that no read crosses a boundary of the max-read-request size (``CONTROL.mrrs``), which also keeps it within a 4 KB page. Descriptors with length 0 are skipped.
+A chain is read into the descriptor window and walked to its end before its first buffer read is issued. The block then reserves the frame's whole space in its lane and reads the buffers. Each buffer read is split so that no read crosses a boundary of the max-read-request size (``CONTROL.mrrs``), which also keeps it within a 4 KB page. After a write of ``CONTROL.mrrs``, buffer reads may use the old or the new size until every queue is idle. Descriptors with length 0 are skipped.
 
 The first 12 bytes of the chain are the virtio-net header and are not sent. The frame is the remaining L bytes. When the header's ``flags`` bit 0 (NEEDS_CSUM) is set, the block computes the 16-bit ones' complement sum of the frame bytes from ``csum_start`` to the end, taken as big-endian 16-bit words counted from ``csum_start`` (an odd last byte is padded with zero), and writes its complement, big-endian, at ``csum_start + csum_offset``. If ``csum_start + csum_offset + 2`` exceeds L, the frame is sent unchanged with ``tx_axis_tuser`` set. The other header fields are ignored.
 
@@ -180,12 +180,12 @@ Every chain, sent or dropped, is completed in avail order within its queue. For 
 - The packed descriptor ``{addr = 0, len, id = head, flags}`` (8, 4, 2 and 2 bytes, little-endian) is written at shadow base + 16 * (n mod S). Its ``len`` is the chain's total byte count for a sent frame and 0 for a dropped one. ``flags`` has AVAIL (bit 7) and USED (bit 15) both equal to the wrap counter, which is set to 1 when ``Q_USED_INDEX`` is written and flips each time n mod S returns to 0. ``Q_SHADOW_INDEX`` reads n.
 - The guest's used index (2 bytes at used base + 2) is written with n + 1, or a later value, only after the write responses of the used entry and the packed descriptor of completion n, and of every earlier completion of that queue, have returned. A queue has at most one used-index write in flight, and the index written never steps back. ``Q_USED_INDEX`` reads the last index whose write has its response.
 
-Writes are gathered a queue at a time by 64-byte line, so one write beat can carry up to eight used entries or four packed descriptors. A used entry that straddles a 64-byte line or a 4 KB page is written in two parts, and counts as posted only once both have their responses. The order of writes to different addresses is free.
+Writes are gathered a queue at a time by 64-byte line, so one write beat can carry up to eight used entries or four packed descriptors. A used entry that straddles a 64-byte line or a 4 KB page is written in two parts, and counts as posted only once both have their responses. The order of writes to different addresses is free. A completion may be written before its frame has left the stream.
 
 Dirty logging
 -------------
 
-While ``DIRTY_CONTROL.enable`` is set, every guest write (used entries and used index) marks the 4 KB page or pages it touched, after its write response has returned. Page p is bit ``p mod 64`` of the 64-bit little-endian word at dirty base + 8 * (p / 64). Marks are coalesced in a table of 128 entries, each covering 32 pages (half a word), and a word is written back by reading it, OR-ing the marks in, and writing it with the 8 strobes of that word. The block is the only writer of its bitmap: each tile has a bitmap of its own, and software reads and clears a word by an atomic exchange and ORs the tiles' bitmaps together. Writing 1 to ``DIRTY_CONTROL.flush`` writes back every held word. The bit reads 1 until every mark of a guest write whose response came before the flush was written back and has its response. A flush requested while the bit reads 1 is a flush of its own, so the bit stays 1 until the marks of every guest write whose response came before that request are written back too.
+While ``DIRTY_CONTROL.enable`` is set, every guest write (used entries and used index) marks the 4 KB page or pages it touched, after its write response has returned. Whether a guest write is marked is decided when its mark reaches the logger, a few cycles after its response, so a write answered near a change of ``DIRTY_CONTROL.enable`` may or may not be marked. Page p is bit ``p mod 64`` of the 64-bit little-endian word at dirty base + 8 * (p / 64). The base is written only while logging is off and no flush is busy, after a flush. Marks are coalesced in a table of 128 entries, each covering 32 pages (half a word), and a word is written back by reading it, OR-ing the marks in, and writing it with the 8 strobes of that word. The block is the only writer of its bitmap: each tile has a bitmap of its own, and software reads and clears a word by an atomic exchange and ORs the tiles' bitmaps together. Writing 1 to ``DIRTY_CONTROL.flush`` writes back every held word. The bit reads 1 until every mark of a guest write whose response came before the flush was written back and has its response. A flush requested while the bit reads 1 is a flush of its own, so the bit stays 1 until the marks of every guest write whose response came before that request are written back too.
 
 AXI use
 -------
@@ -220,7 +220,7 @@ Read data of different IDs may interleave and return in any order. ``m_axi_rread
 Register port
 -------------
 
-A register access is a four-phase handshake on ``clk_reg``. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid, and holds them until the requester lowers ``reg_req``. The block then lowers ``reg_ack``, and the next request may start once ``reg_ack`` is low. An address that is not in the map, or not 4-byte aligned, gives ``reg_err``. A write that the table below refuses gives ``reg_err`` and changes nothing. Reads of write-only fields and reserved bits return 0.
+A register access is a four-phase handshake on ``clk_reg``. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid, and holds them until the requester lowers ``reg_req``. The block then lowers ``reg_ack``, and the next request may start once ``reg_ack`` is low. An address that is not in the map, or not 4-byte aligned, gives ``reg_err``. A write that the table below refuses gives ``reg_err`` and changes nothing. ``reg_rdata`` is 0 whenever ``reg_err`` is high. Reads of write-only fields and reserved bits return 0. Reserved bits of a write are ignored.
 
 Per-queue registers act on the queue named by ``QUEUE_SELECT``.
 
@@ -360,7 +360,7 @@ Per-queue registers act on the queue named by ``QUEUE_SELECT``.
 
 "none" means the field lives in SRAM and is not reset. Software must write every per-queue register before it enables a queue.
 
-A queue is idle when it is disabled, no avail read or used-index write of it is in flight, and every chain handed out since it was last enabled has been completed, that is ``Q_LAST_AVAIL`` equals ``Q_USED_INDEX``. The last condition is dropped for a queue that has not been enabled since reset or since it was last found idle, so software can write the two indices one after the other. Clearing ``enable`` stops the queue from taking new heads. Chains already handed to the walk are sent and completed, and held heads are discarded. Writes to ``Q_SIZE`` through ``Q_USED_INDEX`` are refused unless the queue is idle, and setting ``enable`` on a disabled queue is refused unless it is idle, so no queue-context word ever has two writers. The ``error`` bit may be cleared at any time. Writes to ``ID``, ``CONFIG`` and ``Q_SHADOW_INDEX`` are ignored.
+A queue is idle when it is disabled, no avail read or used-index write of it is in flight, and every chain handed out since it was last enabled has been completed, that is ``Q_LAST_AVAIL`` equals ``Q_USED_INDEX``. The last condition is dropped for a queue that has not been enabled since reset or since it was last found idle, so software can write the two indices one after the other. Software writes ``Q_LAST_AVAIL`` and ``Q_USED_INDEX`` to the same value before it enables a queue. Clearing ``enable`` stops the queue from taking new heads. Chains already handed to the walk are sent and completed, and held heads are discarded. Writes to ``Q_SIZE`` through ``Q_USED_INDEX`` are refused unless the queue is idle, and setting ``enable`` on a disabled queue is refused unless it is idle, so no queue-context word ever has two writers. The ``error`` bit may be cleared at any time. Writes to ``ID``, ``CONFIG`` and ``Q_SHADOW_INDEX`` are ignored and answered without ``reg_err``.
 
 Event counters
 --------------

@@ -347,5 +347,5 @@ The interface specification leaves these points open, and the model takes the re
 - The wrap counter is 1 from enable until n mod S next returns to 0.
 - ``ERROR_COUNT`` counts every R beat and every B response with an error.
 - After a core reset, a disabled queue with nothing in flight accepts its registers even when ``Q_LAST_AVAIL`` and ``Q_USED_INDEX`` differ, since software must program it again.
-- A register request raised in the first cycle after a reset ends is served without ``reg_err``.
+- A register request raised in the first cycle after ``rst_reg_n`` rises is served without ``reg_err``.
 - A flush requested while another is busy is a flush of its own, so the bit reads 1 until the marks of every guest write with a response before the second request are written back.
