@@ -10,17 +10,7 @@ DESIGN_INCLUDE = config/$(DESIGN)
 DESIGN_SETTINGS = flow/$(DESIGN).mk
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-# ECO DESIGNS
-# vtx4_eco1 is release 1.2: ECO 1 on vtx4's routed layout. Its RTL and bench
-# are the base's with the patches in eco/, applied to a copy in its build
-# folder, whose description names the copied files.
-ECO_BASE_vtx4_eco1 = vtx4
-ECO_BASE = $(ECO_BASE_$(DESIGN))
-ifneq ($(ECO_BASE),)
-ECO_SOURCE = build/$(DESIGN)/src
-DESIGN_JSON = $(ECO_SOURCE)/designs/$(DESIGN).json
-DESIGN_INCLUDE = $(ECO_SOURCE)/config/$(ECO_BASE)
-else ifeq ($(wildcard $(DESIGN_JSON)),)
+ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error no design $(DESIGN): $(DESIGN_JSON) is missing)
 endif
 export DESIGN_JSON
@@ -33,7 +23,6 @@ PLATFORM_DIR ?= build/platform/asap7_7lm
 # the machine side by side.
 THREADS_vtx = 8
 THREADS_vtx4 = 7
-THREADS_vtx4_eco1 = 7
 NUM_CORES ?= $(THREADS_$(DESIGN))
 export NUM_CORES
 
@@ -41,7 +30,6 @@ export NUM_CORES
 # 47 and was stopped by the kernel, so it runs three jobs at a time.
 SIGNOFF_JOBS_vtx = $(NUM_CORES)
 SIGNOFF_JOBS_vtx4 = 3
-SIGNOFF_JOBS_vtx4_eco1 = 3
 SIGNOFF_JOBS ?= $(SIGNOFF_JOBS_$(DESIGN))
 
 RESULTS = $(BUILD)/results/asap7/$(DESIGN)/base
@@ -68,7 +56,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(FLOW_SETTIN
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) \
 	flow/scan/stitch.tcl flow/write_def.tcl flow/picture.tcl flow/report_slack.tcl
 
-.PHONY: eco-source all platform synth floorplan place cts route eco final slack signoff-views signoff handoff handoff-views handoff-check early check-floorplan signoff-ci test
+.PHONY: all platform synth floorplan place cts route eco final slack signoff-views signoff handoff handoff-views handoff-check early check-floorplan signoff-ci test
 
 all: place
 
@@ -89,18 +77,6 @@ define stage
 	fi
 endef
 
-# ECO SOURCES
-# The patched copy of the RTL and bench. A patch may be empty.
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_SOURCE_INPUTS = $(shell find rtl tb config/$(ECO_BASE) -type f 2>/dev/null | sort) designs/$(ECO_BASE).json $(ECO_PATCHES)
-
-eco-source:
-	$(if $(ECO_BASE),,$(error $(DESIGN) is not an ECO design))
-	$(call stage,eco-source,$(ECO_SOURCE_INPUTS),$(DESIGN_JSON),\
-		rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/designs && cp -r rtl tb config designs $(ECO_SOURCE) && \
-		for patch in $(ECO_PATCHES); do [ ! -s $$patch ] || patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done && \
-		sed -e 's#"\(rtl/\|tb/\|tb"\|config/\)#"$(ECO_SOURCE)/\1#' $(ECO_SOURCE)/designs/$(ECO_BASE).json > $(DESIGN_JSON))
-
 # The platform is shared by every build folder, so its hash leaves the
 # build folder out.
 STAGE_CONTEXT = $(abspath $(PLATFORM_DIR)) $(abspath $(BUILD))
@@ -115,7 +91,6 @@ synth:
 		$(SYNTHESIS) $(RESULTS) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; false; })
 
 floorplan: platform synth
-	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,\
 		$(FLOW) do-1_synth do-floorplan)
 
@@ -124,7 +99,6 @@ floorplan: platform synth
 # layout leaves the router's database as DEF, for sign-off's early checks and
 # for the picture.
 place: floorplan
-	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/placed.def,\
 		$(FLOW) do-place do-3_6_place_repair_timing && \
 		cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && \
@@ -141,7 +115,6 @@ CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FLOW_SETTINGS) \
 	flow/pre_cts.tcl flow/post_cts.tcl constraints/vtx_func.sdc
 
 cts: place
-	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,\
 		$(FLOW) do-cts)
 
@@ -154,7 +127,6 @@ ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_SETTINGS) \
 	flow/pre_global_route.tcl $(ROUTE_ESTIMATES_TCL) flow/write_def.tcl flow/route_picture.tcl
 
 route: cts
-	$(if $(ECO_BASE),$(error $(DESIGN) takes $(ECO_BASE)'s routed layout, and has no $@ stage of its own))
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/routed.def,\
 		$(FLOW) do-route && \
 		{ [ -e $(REPORTS)/5_route_drc.rpt ] && [ ! -s $(REPORTS)/5_route_drc.rpt ] || \
@@ -206,44 +178,9 @@ define timing_passes
 	touch $(RESULTS)/5_eco.done
 endef
 
-ifeq ($(ECO_BASE),)
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(RESULTS)/5_eco.done,\
 		$(call timing_passes,5_route_pre_eco))
-else
-# FUNCTIONAL ECO
-# The start is the base design's final layout, rebuilt by make and checked
-# against the checksums of its release. The patched RTL's synthesis gives the
-# new registers and the input cones of the new and changed registers, which
-# eco/eco.tcl copies into the start's database, before the base flow's hold
-# and setup passes.
-ECO_START_RESULTS = build/$(ECO_BASE)/results/asap7/$(ECO_BASE)/base
-ECO_LAYOUT_INPUTS = $(ECO_START_RESULTS)/6_final.odb $(ECO_START_RESULTS)/6_final.v $(ECO_START_RESULTS)/scan_chains.txt \
-	$(RESULTS)/1_2_yosys.v eco/eco.tcl eco/changed_registers.txt scripts/eco_cones.py \
-	$(filter-out $(RESULTS)/5_route_pre_eco.odb,$(ECO_INPUTS))
-SYNTHESIS_INPUTS += eco/rtl.patch
-
-.PHONY: eco-start
-eco-start:
-	@$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) final
-	@cd $(ECO_START_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/start.sha256
-
-synth: eco-source
-
-eco: eco-start synth
-	$(call stage,eco,$(ECO_LAYOUT_INPUTS),$(RESULTS)/5_eco.done,\
-		$(PYTHON_EXE) scripts/eco_cones.py $(RESULTS)/1_2_yosys.v $(PLATFORM_DIR)/lef $(ECO_START_RESULTS)/6_final.v \
-			eco/changed_registers.txt $(RESULTS)/eco_edits.txt $(RESULTS)/eco_cones.txt && \
-		$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_edit \
-			ECO_START=$(abspath $(ECO_START_RESULTS))/6_final.odb ECO_EDITS=$(abspath $(RESULTS))/eco_edits.txt \
-			ECO_CHAINS_IN=$(abspath $(ECO_START_RESULTS))/scan_chains.txt ECO_CHAINS_OUT=$(abspath $(RESULTS))/scan_chains.txt \
-			ECO_RECORD=$(abspath $(RESULTS))/eco_record.txt ECO_OUTPUT=5_3_eco_edit \
-			ECO_SDC=$(CURDIR)/constraints/vtx_func.sdc ECO_SETUP_MARGIN=20 > /dev/null && \
-		{ [ -e $(REPORTS)/5_3_eco_edit_drc.rpt ] && [ ! -s $(REPORTS)/5_3_eco_edit_drc.rpt ] || \
-		  { echo "eco: the router left violations in $(REPORTS)/5_3_eco_edit_drc.rpt"; false; }; } && \
-		grep '^eco:' $(BUILD)/logs/asap7/$(DESIGN)/base/5_3_eco_edit.log && \
-		$(call timing_passes,5_3_eco_edit))
-endif
 
 # FINAL
 # The final report writes 6_final.def, the netlist and the SPEF, and KLayout
@@ -262,18 +199,18 @@ final: eco
 # Macros by group, the notch, the pin strips and the M6 and M7 straps of the
 # final layout, with no signal wires. PICTURE_DEF may name another layout,
 # such as a placed DEF or a copy of a results folder, which is drawn as it is.
-# For an ECO design the cells that the ECO added to the start's final layout
+# With PICTURE_START_DEF, the start of an ECO, the cells that the ECO added
 # and the nets that it routed anew are marked too, with the register block.
 PICTURE_DEF ?= $(RESULTS)/6_final.def
 PICTURE ?= $(BUILD)/layout.png
 PICTURE_NEEDS = $(if $(filter $(RESULTS)/6_final.def,$(PICTURE_DEF)),final,platform)
-PICTURE_START_DEF ?= $(if $(ECO_BASE),$(ECO_START_RESULTS)/6_final.def)
+PICTURE_START_DEF ?=
 
 .PHONY: floorplan-picture
 
 floorplan-picture: $(PICTURE_NEEDS)
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=$(PICTURE) LAYOUT_NAME=$(DESIGN) \
-		$(if $(PICTURE_START_DEF),LAYOUT_START_DEF=$(PICTURE_START_DEF) LAYOUT_START_NAME=$(ECO_BASE)) \
+		$(if $(PICTURE_START_DEF),LAYOUT_START_DEF=$(PICTURE_START_DEF) LAYOUT_START_NAME=start) \
 		openroad -python -exit -no_init flow/floorplan_picture.py
 
 # HAND-OFF VIEWS
@@ -436,25 +373,19 @@ early: place signoff-views
 # one is checked once the flow has made it.
 CHECK_LANES = $(shell sed -n 's/.*parameter int LANES *= *\([0-9]*\).*/\1/p' $(DESIGN_INCLUDE)/vtx_config.svh)
 CHECK = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_CONFIG=flow/common.mk CHECK_LANES=$(CHECK_LANES) \
-	CHECK_SETTINGS=$(if $(ECO_BASE),flow/$(ECO_BASE).mk,$(DESIGN_SETTINGS)) CHECK_LIMITS=signoff/$(DESIGN).limits.toml \
+	CHECK_SETTINGS=$(DESIGN_SETTINGS) CHECK_LIMITS=signoff/$(DESIGN).limits.toml \
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # timed NAME COMMAND runs a check, prints its time and keeps its exit status.
 timed = start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1): exit $$status in $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
 
-# An ECO design has only its final layout, checked with its base's settings.
-CHECK_LAYOUTS = $(if $(ECO_BASE),,floorplan:$(BUILD)/floorplan.def placed:$(BUILD)/placed.def) final:$(RESULTS)/6_final.def
+CHECK_LAYOUTS = floorplan:$(BUILD)/floorplan.def placed:$(BUILD)/placed.def final:$(RESULTS)/6_final.def
 
-ifeq ($(ECO_BASE),)
 check-floorplan: place
 	$(call stage,floorplan-def,$(RESULTS)/2_floorplan.odb flow/write_def.tcl,$(BUILD)/floorplan.def,\
 		LAYOUT_ODB=$(RESULTS)/2_floorplan.odb LAYOUT_DEF=$(BUILD)/floorplan.def $(PNR) flow/write_def.tcl > /dev/null)
 	$(check_layouts)
-else
-check-floorplan: final
-	$(check_layouts)
-endif
 
 define check_layouts
 	@failed=0; \
@@ -514,7 +445,7 @@ ir-estimate: $(LAYOUT_NEEDS)
 # recorded in runs/signoff.csv, then the project's own scripts. It runs
 # outside CI. Its run time and the peak memory of the sign-off command go to
 # signoff_memory.txt in the build folder.
-OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv $(if $(ECO_BASE),same-cones)
+OWN_CHECKS = slack check-floorplan scan-shift xprop check-gds check-straps equiv
 
 signoff: final signoff-views
 	@status=0; \
@@ -525,66 +456,6 @@ signoff: final signoff-views
 	done; \
 	exit $$status
 
-# COUNTER PATHS
-# The worst setup path at SS and hold path at FF into each stage of ECO 1's
-# byte count, on its final layout.
-.PHONY: counter-paths
-counter-paths: final
-	@for corner in slow fast; do \
-		$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/counter_paths.tcl RUN_LOG_NAME_STEM=7_counter_$$corner CORNERS=$$corner VTX_SCAN_FREE=0 \
-			PATHS_SDC=$(CURDIR)/constraints/vtx_func.sdc PATHS_REPORT=$(abspath $(BUILD))/counter_paths_$$corner.txt \
-			> $(BUILD)/counter_paths_$$corner.log 2>&1 || { tail -20 $(BUILD)/counter_paths_$$corner.log; exit 1; }; \
-		cat $(BUILD)/counter_paths_$$corner.txt; \
-	done
-
-# SAME CONES
-# The registers whose next state sign-off's equivalence check leaves
-# undecided (points.txt of its last whole run) must keep the start's input
-# cones gate for gate, buffers aside. The start's netlist was proved equal
-# to the RTL, and the patch leaves their RTL as it was.
-SAME_CONES_POINTS ?= $(BUILD)/signoff/equiv/points.txt
-.PHONY: same-cones
-same-cones:
-	@$(call timed,same-cones,$(PYTHON_EXE) scripts/eco_same_cones.py $(PLATFORM_DIR)/lef \
-		$(ECO_START_RESULTS)/6_final.v $(RESULTS)/6_final.v $(SAME_CONES_POINTS))
-
-# SYNTHESIS CONES
-# The start's synthesis and the patched one, compared register by register.
-# The start's registers whose cones differ go to synth_changed_registers.txt.
-.PHONY: synth-cones
-synth-cones: synth
-	@$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) synth
-	@$(call timed,synth-cones,python3 scripts/synth_cones.py $(PLATFORM_DIR)/lef \
-		$(ECO_START_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v --changed $(RESULTS)/synth_changed_registers.txt)
-
-# ECO 1 TRIALS
-# Each trial patch of runs/eco1_trials is synthesized flat with the release's
-# script and compared with the start's synthesis. Then the start and ECO 1's
-# patch are synthesized with their units kept, the patch with the start's
-# port times, and compared module by module. About ten minutes, outside CI.
-ECO1_TRIALS = read_register stage_moved one_counter id_only old_id
-TRIALS = build/eco1-trials
-.PHONY: eco1-trials
-eco1-trials: platform
-	@$(MAKE) --no-print-directory DESIGN=vtx4 synth
-	@for trial in $(ECO1_TRIALS); do \
-		echo "== $$trial"; \
-		NUM_CORES=$(THREADS_vtx4) tools/synth_trial.sh $(TRIALS)/$$trial runs/eco1_trials/$$trial.patch flat || exit 1; \
-		python3 scripts/synth_cones.py $(PLATFORM_DIR)/lef build/vtx4/results/asap7/vtx4/base/1_2_yosys.v \
-			$(TRIALS)/$$trial/out/1_2_yosys.v > $(TRIALS)/$$trial/cones.txt || exit 1; \
-		tail -2 $(TRIALS)/$$trial/cones.txt; \
-	done
-	@echo "== units kept"
-	@NUM_CORES=$(THREADS_vtx4) tools/synth_trial.sh $(TRIALS)/units_start none units
-	@NUM_CORES=$(THREADS_vtx4) tools/synth_trial.sh $(TRIALS)/units_eco1 eco/rtl.patch units $(abspath $(TRIALS))/units_start/out/borders.txt
-	@python3 scripts/synth_cones.py --modules $(TRIALS)/units_start/out/1_2_yosys.v $(TRIALS)/units_eco1/out/1_2_yosys.v
-
-# RELEASE 1.2
-# ECO 1 built on vtx4's layout and signed off, with the project's checks.
-.PHONY: eco1
-eco1:
-	@$(MAKE) --no-print-directory DESIGN=vtx4_eco1 signoff
-
 # EQUIVALENCE
 # The final netlist, with its scan flops, buffers and clock tree, is proved
 # equal to the RTL with scan_en and scan_mode held at 0, and only a complete
@@ -592,12 +463,8 @@ eco1:
 # named by NETLIST_RESULTS needs its hints folder as well.
 .PHONY: equiv
 
-# An ECO's netlist joins the start's synthesis to the patched one, so the
-# proof takes the hints of both.
-EQUIVALENCE_MORE_HINTS = $(if $(ECO_BASE),$(abspath $(ECO_START_RESULTS))/hints)
-
 equiv: $(NETLIST_NEEDS)
-	@$(call timed,equiv,EQUIVALENCE_THREADS=$(NUM_CORES) EQUIVALENCE_MORE_HINTS="$(EQUIVALENCE_MORE_HINTS)" $(EQUIVALENCE) \
+	@$(call timed,equiv,EQUIVALENCE_THREADS=$(NUM_CORES) $(EQUIVALENCE) \
 		$(NETLIST_RESULTS)/6_final.v $(NETLIST_RESULTS)/hints $(BUILD)/equiv)
 
 # CONTINUOUS INTEGRATION
@@ -606,23 +473,10 @@ equiv: $(NETLIST_NEEDS)
 # layout, whose slack is read in both modes at both corners and whose netlist
 # is proved equal to the RTL. Both designs run side by side, each at its own
 # thread count, once the platform and the sign-off views that they share are
-# made. Coverage and mutants run on vtx alone. ECO 1 starts as soon as vtx4's
-# run has routed its layout, beside vtx4's checks of that layout: its patched
-# bench, its slack and the proof of its netlist against the patched RTL.
-TEST_STEPS_vtx = signoff-ci slack equiv early check-floorplan scan-shift xprop check-gds check-straps
-TEST_STEPS_vtx4 = signoff-ci slack
-TEST_STEPS_vtx4_checks = equiv early check-floorplan scan-shift xprop check-gds check-straps
-TEST_STEPS_vtx4_eco1 = signoff-ci slack
-TEST_PARTS = vtx vtx4 vtx4_checks vtx4_eco1
+# made. Coverage and mutants run on vtx alone.
+TEST_STEPS = signoff-ci slack equiv early check-floorplan scan-shift xprop check-gds check-straps
 SIGNOFF_CI_CHECKS_vtx = lock,design,bench,coverage,mutants
 SIGNOFF_CI_CHECKS_vtx4 = lock,design,bench
-SIGNOFF_CI_CHECKS_vtx4_eco1 = lock,design,bench
-# Listed misses run and print, but do not stop the count. The proof of
-# ECO 1's netlist against the patched RTL gets no answer in 900 s or in
-# 3,600 s (signoff/pending, equiv-eco1), so here it gets 300 s. The whole
-# sign-off still gives it 900 s.
-KNOWN_MISSES_vtx4_eco1 = equiv
-KNOWN_MISS_BUDGET_S = 300
 
 # Sign-off reads the macros' Liberty without their energy tables, since the
 # specification gives each macro's power and sign-off adds it.
@@ -631,14 +485,14 @@ signoff-views:
 	@python3 scripts/macro_power_views.py $(SIGNOFF_VIEWS) \
 		$(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram_256x128 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-signoff-ci: signoff-views $(if $(ECO_BASE),eco-source)
+signoff-ci: signoff-views
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS_$(DESIGN)) --out $(BUILD)/signoff-ci -j $(NUM_CORES)
 
 .PHONY: test-design
 
 test-design:
 	@passed=0; failed=0; \
-	for step in $(TEST_STEPS_$(DESIGN)$(TEST_PART)); do \
+	for step in $(TEST_STEPS); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); result=PASS; \
@@ -647,37 +501,22 @@ test-design:
 		fi; \
 		echo "test: $$result $(DESIGN) $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	for step in $(KNOWN_MISSES_$(DESIGN)$(TEST_PART)); do \
-		start=$$(date +%s); \
-		if EQUIVALENCE_BUDGET_S=$(KNOWN_MISS_BUDGET_S) $(MAKE) --no-print-directory $$step; then \
-			echo "test: PASS $(DESIGN) $$step (listed miss now passes, $$(( $$(date +%s) - start )) s)"; \
-		else \
-			echo "test: MISS $(DESIGN) $$step (listed, $$(( $$(date +%s) - start )) s)"; \
-		fi; \
-	done; \
-	echo "$(DESIGN)$(TEST_PART): $$passed passed, $$failed failed"; \
+	echo "$(DESIGN): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Each part's output goes to its own log, printed whole once all end. The
-# checks of vtx4's layout and ECO 1 wait for that layout, and run one after
-# the other if its run failed, so that they never build it twice at once.
+# Each design's output goes to its own log, printed whole once both end.
 test: platform signoff-views
 	@mkdir -p build; \
-	$(MAKE) --no-print-directory test-design DESIGN=vtx NUM_CORES=$(THREADS_vtx) > build/test_vtx.log 2>&1 & \
-	{ if $(MAKE) --no-print-directory test-design DESIGN=vtx4 NUM_CORES=$(THREADS_vtx4) > build/test_vtx4.log 2>&1; then \
-	    $(MAKE) --no-print-directory test-design DESIGN=vtx4 TEST_PART=_checks NUM_CORES=$(THREADS_vtx4) > build/test_vtx4_checks.log 2>&1 & \
-	    $(MAKE) --no-print-directory test-design DESIGN=vtx4_eco1 NUM_CORES=$(THREADS_vtx4_eco1) > build/test_vtx4_eco1.log 2>&1; \
-	    wait; \
-	  else \
-	    $(MAKE) --no-print-directory test-design DESIGN=vtx4 TEST_PART=_checks NUM_CORES=$(THREADS_vtx4) > build/test_vtx4_checks.log 2>&1; \
-	    $(MAKE) --no-print-directory test-design DESIGN=vtx4_eco1 NUM_CORES=$(THREADS_vtx4_eco1) > build/test_vtx4_eco1.log 2>&1; \
-	  fi; } & \
+	for design in $(DESIGNS); do \
+		$(MAKE) --no-print-directory test-design DESIGN=$$design NUM_CORES=$$(case $$design in vtx) echo $(THREADS_vtx);; *) echo $(THREADS_vtx4);; esac) \
+			> build/test_$$design.log 2>&1 & \
+	done; \
 	wait; \
-	for part in $(TEST_PARTS); do cat build/test_$$part.log; done; \
-	summary=$$(grep -h '^test: ' $(foreach part,$(TEST_PARTS),build/test_$(part).log)); \
+	for design in $(DESIGNS); do cat build/test_$$design.log; done; \
+	summary=$$(grep -h '^test: ' $(foreach design,$(DESIGNS),build/test_$(design).log)); \
 	echo "$$summary"; \
 	passed=$$(echo "$$summary" | grep -c '^test: PASS '); \
 	failed=$$(echo "$$summary" | grep -c '^test: FAIL '); \
-	expected=$(words $(foreach part,$(TEST_PARTS),$(TEST_STEPS_$(part)))); \
+	expected=$(words $(foreach design,$(DESIGNS),$(TEST_STEPS))); \
 	echo "$$passed passed, $$failed failed of $$expected"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $$expected ]
