@@ -45,7 +45,7 @@ Models and checks
 - Design assertions run with every test. Commit retirement asserts that its head and tail pointers, and its last opened slot whenever a write is marked sent, name one of its six batch slots. The sign-off command's design check refuses a bench that reaches inside the design, so this assertion stands in the RTL, as the lane's does. Letting the tail reach 6 in a local copy made it fail at 2,536 ns of the ``order`` run, 1.1 us before the port checks saw a wrong used index.
 - A read of ``Q_SHADOW_INDEX`` of an idle queue must give its last completion count exactly. A read of a busy queue must lie between the completions posted before the request was raised and the chains handed out when it is answered.
 
-A watchdog ends a run with ``BENCH FAIL`` after 200 us (400 us for ``workload``), and a run stops after 20 failures.
+A watchdog ends a run with ``BENCH FAIL`` after 200 us (600 us for ``workload``), and a run stops after 20 failures.
 
 Runs
 ----
@@ -59,9 +59,9 @@ Runs
      - Review rows
      - Prints
    * - ``workload``
-     - all 256 queues programmed, two 1,036-byte chains each, ``tready`` always high, dirty logging on with each used ring in its own bitmap word (more words than the coalescing table holds) and in page q mod 64 of it, so that every bit position is marked; after the measurement one short chain a queue rung from queue 255 down to 0, 24 cycles apart with a fixed read latency, so that each queue alone waits for the service scheduler; then an avail read error on every queue, with the error flag of each read back
+     - all 256 queues programmed, two 1,036-byte chains each, ``tready`` always high, dirty logging on with each used ring in its own bitmap word (more words than the coalescing table holds) and in page q mod 64 of it, so that every bit position is marked; then queues 0, 7, 14 and so on, four a lane, with rings of 256 kept full by the guest (doorbells at least four cycles apart, write responses after 64 to 256 cycles, see Plan, Throughput), measured over 30,000 cycles after 6,000 of warm-up; after the measurements one short chain a queue rung from queue 255 down to 0, 24 cycles apart with a fixed read latency, so that each queue alone waits for the service scheduler; then an avail read error on every queue, with the error flag of each read back
      - R8, R10
-     - ``FIGURE stream_bytes_per_cycle`` over the frames from one eighth to seven eighths, ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window
+     - ``FIGURE spread_bytes_per_cycle`` over the frames of the first phase from one eighth to seven eighths, ``FIGURE full_ring_bytes_per_cycle`` of the second, ``FIGURE stream_bytes_per_cycle`` as the lower of the two (the run fails below 35.8), ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window of the first phase
    * - ``merge``
      - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame
      - R11
@@ -153,7 +153,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - Limit
    * - ``stream_bytes_per_cycle``
      - ``workload``
-     - 38.55
+     - 24.55 (38.55 in the first phase, 24.55 with full rings)
      - at least 35.8
    * - ``merge_bytes_per_cycle`` against ``merge_ideal_bytes_per_cycle``
      - ``merge``
@@ -165,7 +165,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - at most 6
    * - ``cycles``
      - ``workload``
-     - 260,460
+     - 436,908
      -
 
 The twelve runs took 13.7 s and 19.2 s of simulation together in two sign-off bench checks on a shared machine (``workload`` 5.5 to 6.9 s, ``regs`` 1.3 to 2.3 s, ``order`` 1.2 to 1.9 s, ``reset_core`` 1.1 to 1.8 s, each of the others 1.6 s or less), against the limit of 40 s. The time grows with the load of the machine.

@@ -210,12 +210,19 @@ module vtx_tb;
   );
 
   // DOORBELL DRIVER
+  // doorbell_gap is the least number of cycles from one doorbell handshake to the next.
   bit [23:0] doorbells [$];
+  int doorbell_gap = 1;
+  int doorbell_wait = 0;
 
   always @(posedge clk_core) begin
-    if (db_valid && db_ready === 1'b1)
+    if (db_valid && db_ready === 1'b1) begin
       void'(doorbells.pop_front());
-    if (doorbells.size() > 0) begin
+      doorbell_wait = doorbell_gap - 1;
+    end
+    else if (doorbell_wait > 0)
+      doorbell_wait--;
+    if (doorbells.size() > 0 && doorbell_wait == 0) begin
       db_valid <= 1'b1;
       db_data <= doorbells[0];
     end
@@ -615,7 +622,7 @@ module vtx_tb;
     if ($value$plusargs("timeout_ns=%d", timeout_ns))
       ;
     if (timeout_ns == 0)
-      timeout_ns = test_name == "workload" ? 400000 : 200000;
+      timeout_ns = test_name == "workload" ? 600000 : 200000;
     bench::random_seed(seed);
     bench::note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_reg %0.3f ns", test_name, seed, core_period_ns,
                    reg_period_ns));

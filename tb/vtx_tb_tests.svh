@@ -54,6 +54,76 @@
     return guest::add_chain_at(q, addresses, lengths, needs_csum, csum_start, csum_offset);
   endfunction
 
+  // FULL RINGS
+  // Four queues a lane with rings of 256 that the guest keeps full. As soon as the used index in memory frees
+  // slots, the guest publishes 1,036-byte chains there and rings for them, and doorbells are at least four cycles
+  // apart. The rate is taken over 30,000 cycles after 6,000 cycles of warm-up.
+  localparam longint unsigned FULL_RING_BUFFERS = 64'h00AB_8000_0000;
+  localparam int FULL_RING_SIZE = 256;
+  localparam real PORT_BYTES_PER_CYCLE = 35.8;     // the stream goal, one 400 GbE port
+
+  function automatic bit fill_ring(int q);
+    guest_queue guest;
+    bit [15:0] used;
+    int free;
+    guest = guests[q];
+    used = bench::read_le(guest.used_base + 2, 2);
+    free = FULL_RING_SIZE - int'(16'(guest.avail_index - used));
+    for (int k = 0; k < free; k++)
+      void'(guest::add_frame(q, 1024, 0));
+    if (free > 0)
+      guest::publish(q);
+    return free > 0;
+  endfunction
+
+  task automatic full_ring_phase(output real rate);
+    int queues[$];
+    int turn;
+    longint first_bytes;
+    for (int i = 0; i < 4 * vtx_model::lanes; i++)
+      queues.push_back(7 * i);
+    foreach (queues[i]) begin
+      int q;
+      q = queues[i];
+      select_queue(q);
+      write_reg(REG_Q_CONTROL, 0);
+      guest::place_at(q, FULL_RING_SIZE, guest::region(q), guest::region(q) + 'h1000, guest::region(q) + 'h2000,
+                      guest::region(q) + 'h3000, FULL_RING_BUFFERS + i * 'h10_0000, 'h10_0000, 0);
+      write_queue_reg(REG_Q_SIZE, FULL_RING_SIZE);
+      program_queue(q);
+      bench::write_le(guests[q].used_base + 2, guests[q].avail_index, 2);
+    end
+    write_delay_min = 64;
+    write_delay_max = 256;
+    doorbell_gap = 4;
+    foreach (queues[i]) begin
+      void'(fill_ring(queues[i]));
+      ring_published(queues[i]);
+    end
+
+    turn = 0;
+    first_bytes = 0;
+    for (int cycle = 0; cycle < 36000; cycle++) begin
+      @(posedge clk_core);
+      if (cycle == 6000)
+        first_bytes = stream_bytes;
+      if (doorbells.size() == 0)
+        for (int k = 0; k < queues.size(); k++) begin
+          turn = (turn + 1) % queues.size();
+          if (fill_ring(queues[turn])) begin
+            ring_published(queues[turn]);
+            break;
+          end
+        end
+    end
+    rate = real'(stream_bytes - first_bytes) / 30000.0;
+    bench::note($sformatf("full rings: %0d queues, %0.2f bytes a cycle", queues.size(), rate));
+    write_delay_min = 1;
+    write_delay_max = 40;
+    doorbell_gap = 1;
+    wait_done();
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int per_queue;
@@ -62,6 +132,7 @@
     longint first_bytes;
     real first_ns;
     real rate;
+    real full_rate;
     int taken [256];
     int errors_before;
     int waited;
@@ -100,9 +171,20 @@
     while (stream_frames < total * 7 / 8)
       @(posedge clk_core);
     rate = real'(stream_bytes - first_bytes) / real'(core_cycle - first_cycle);
-    $display("FIGURE stream_bytes_per_cycle %0.2f", rate);
+    bench::note($sformatf("all queues: %0.2f bytes a cycle", rate));
     $display("FIGURE sustain_start_ns %0.1f", first_ns);
     $display("FIGURE sustain_end_ns %0.1f", $realtime);
+    wait_done();
+
+    // The figure is the lower of the two rates.
+    full_ring_phase(full_rate);
+    $display("FIGURE spread_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE full_ring_bytes_per_cycle %0.2f", full_rate);
+    if (full_rate < rate)
+      rate = full_rate;
+    $display("FIGURE stream_bytes_per_cycle %0.2f", rate);
+    if (rate < PORT_BYTES_PER_CYCLE)
+      bench::fail($sformatf("stream rate %0.2f bytes a cycle, below the port's %0.1f", rate, PORT_BYTES_PER_CYCLE));
 
     // One short chain a queue, rung from queue 255 down to 0 with a fixed read latency and far enough apart
     // that each queue's heads arrive while no other queue waits for the service scheduler.
