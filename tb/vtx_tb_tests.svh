@@ -334,6 +334,67 @@
     check_byte_count();
   endtask
 
+  // BUFFER READS OF ONE QUEUE
+  bit watch_reads = 0;
+  longint unsigned watch_first = 0;
+  longint unsigned watch_end = 0;
+  int watch_lines = 0;
+
+  always @(posedge clk_core)
+    if (watch_reads && m_axi_arvalid && m_axi_arready && m_axi_arid >= 8'hC0 && m_axi_araddr >= watch_first &&
+        m_axi_araddr < watch_end)
+      watch_lines += m_axi_arlen + 1;
+
+  // Lane 0 stages six 1,000-byte frames of queue A with tready low, and A's further chains wait for room in it.
+  // Queue B of the empty lane 1 must still be granted and have all its buffers read.
+  task automatic lane_blocking();
+    int a;
+    int b;
+    int extra;
+    int expected;
+    int waited;
+    a = 4 * vtx_model::lanes;
+    b = a + 1;
+    guest::place(a, 16, 0);
+    program_queue(a);
+    guest::place(b, 16, 0);
+    program_queue(b);
+    read_latency_min = 16;
+    read_latency_max = 16;
+    tready_mode = 2;
+    extra = bench::random_range(1, 4);
+    for (int k = 0; k < 6 + extra; k++)
+      void'(guest::add_frame(a, 1000, 0));
+    guest::publish(a);
+    ring_published(a);
+    wait_cycles(1500);
+
+    watch_first = guests[b].buffer_next;
+    for (int k = 0; k < 6; k++)
+      void'(guest::add_frame(b, 1000, 0));
+    watch_end = guests[b].buffer_next;
+    expected = (watch_end - watch_first) / 64;
+    watch_lines = 0;
+    watch_reads = 1;
+    guest::publish(b);
+    ring_published(b);
+    waited = 0;
+    while (watch_lines < expected && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    watch_reads = 0;
+    bench::note($sformatf("lane 0 full with %0d chains of queue %0d: %0d of %0d buffer lines of queue %0d read in %0d cycles",
+                          6 + extra, a, watch_lines, expected, b, waited));
+    if (watch_lines < expected)
+      bench::fail($sformatf("queue %0d of an empty lane had %0d of its %0d buffer lines read in 5,000 cycles while lane 0 was full",
+                            b, watch_lines, expected));
+    tready_mode = 0;
+    read_latency_min = 64;
+    read_latency_max = 256;
+    wait_done();
+  endtask
+
   task automatic test_merge();
     real rate_full;
     real ideal_full;
@@ -346,6 +407,7 @@
     merge_phase(1024, 5, rate_full, ideal_full);
     merge_phase(1000, 5, rate_partial, ideal_partial);
     clear_during_burst();
+    lane_blocking();
     if (rate_full / ideal_full <= rate_partial / ideal_partial) begin
       $display("FIGURE merge_bytes_per_cycle %0.3f", rate_full);
       $display("FIGURE merge_ideal_bytes_per_cycle %0.3f", ideal_full);
