@@ -36,6 +36,7 @@ Models and checks
 - Host memory holds one 64-byte line an entry. Writes land when their B response is sent, and lines can be set to answer SLVERR.
 - The AXI4 slave answers each read 64 to 256 cycles after its address, in any order across IDs and in order within one, one beat a cycle with beats of different IDs interleaved. Write responses follow after a random delay, in any order across IDs. A chosen line's responses can be held. A core reset drops every outstanding transfer.
 - The stream sink gathers the words of each ``tid`` into a frame. At ``tlast`` the frame must equal the next expected frame of one of the lane's queues, so every queue keeps its avail order while the order between queues of a lane stays free. Frames with a read error are checked for length and ``tuser`` only.
+- A used entry's ``len`` must be 0, because a transmit chain has no device-writable buffer. A nonzero ``len`` is reported once a run and the entry is otherwise taken, so that the other checks go on.
 - Every written byte must belong to a used entry, a packed descriptor or a used index of an enabled queue, or to a bitmap word. Entries are compared when their responses are sent. A used-index write must not step back, must not be issued before the responses of both entries of every completion it covers, and must not start while another of its queue is in flight.
 - A bitmap write must carry exactly the 8 strobes of its word, never clear a bit, and set only pages whose guest writes had their responses before its address. A word whose read had an error response must be written as all ones. After a flush the bitmap must hold every page of a guest write that had its response before the flush request was raised, and at the end of a run it must equal the pages written.
 - Port assertions: no ``valid`` or ``ready`` output high at any edge while its domain's reset input is low, no unknown control output after reset, requests held stable until their handshake (AR, AW, W, stream), arlen and awlen at most 63, no burst across 4 KB, address bits 63:48 zero, IDs in their ranges, descriptor and bitmap reads of one beat, buffer reads within the max-read-request size, no read ID reused before its last beat, ``wlast`` on the last beat, full ``tkeep`` but on the last word, a last word's ``tkeep`` contiguous from byte 0, and the four-phase order of ``reg_req`` and ``reg_ack``.
@@ -67,7 +68,7 @@ Runs
      - R11
      - ``FIGURE merge_bytes_per_cycle`` and ``FIGURE merge_ideal_bytes_per_cycle`` of the length with the lower ratio
    * - ``latency``
-     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between
+     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between; then six chains of 60 to 1,500 frame bytes on a fifth queue from used index 0, whose used entries must read ``len`` 0
      - R5, R9
      - ``FIGURE db_to_ar_cycles``, the worst over hits; fails when no hit happened
    * - ``chains``
@@ -343,7 +344,7 @@ The interface specification leaves these points open, and the model takes the re
 - The virtio-net header carries ``flags`` at byte 0, ``csum_start`` at bytes 6 and 7 and ``csum_offset`` at bytes 8 and 9, little-endian. The checksum is the usual folded sum, so all-zero data gives 0xFFFF.
 - A chain of at most 12 bytes counts as L = 0 and is dropped.
 - A queue whose chain was dropped keeps taking heads.
-- ``len`` of a used entry and of a packed descriptor counts the header.
+- ``len`` of a packed descriptor counts the header.
 - The wrap counter is 1 from enable until n mod S next returns to 0.
 - ``ERROR_COUNT`` counts every R beat and every B response with an error.
 - After a core reset, a disabled queue with nothing in flight accepts its registers even when ``Q_LAST_AVAIL`` and ``Q_USED_INDEX`` differ, since software must program it again.

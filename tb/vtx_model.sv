@@ -77,6 +77,7 @@ package vtx_model;
   longint page_marked_cycle [longint unsigned];   // guest pages written while logging, earliest response
   bit page_optional [longint unsigned];           // pages whose marks a core reset may have lost
   longint unsigned guest_pages_written;
+  int used_len_faults = 0;
 
 
   class model;
@@ -112,8 +113,17 @@ package vtx_model;
       return 1'b1 ^ 1'(index / queue.size - first / queue.size);
     endfunction
 
+    // A transmit chain has no device-writable buffer, so the used entry's len is 0.
     static function bit [63:0] used_entry(chain_record chain);
-      return {32'(chain.total), 32'(chain.head)};
+      return {32'h0, 32'(chain.head)};
+    endfunction
+
+    // A nonzero used len is reported once a run, and the entry is otherwise taken, so that the other checks
+    // go on.
+    static function void used_len_wrong(string message);
+      used_len_faults++;
+      if (used_len_faults == 1)
+        bench::fail(message);
     endfunction
 
     static function bit [127:0] shadow_entry(queue_model queue, int count);
@@ -761,9 +771,12 @@ package vtx_model;
         return;
       end
       expected = used_entry(queue.chains[c]);
-      if (expected[8 * position +: 8] != value) begin
-        bench::fail($sformatf("queue %0d: used entry %0d byte %0d is 0x%02h, 0x%02h expected (id %0d len %0d)", q, slot,
-                       position, value, expected[8 * position +: 8], queue.chains[c].head, queue.chains[c].total));
+      if (position >= 4 && value != 0)
+        used_len_wrong($sformatf("queue %0d: used entry %0d len byte %0d is 0x%02h, 0 expected (chain of %0d bytes)", q, slot,
+                                 position - 4, value, queue.chains[c].total));
+      else if (expected[8 * position +: 8] != value) begin
+        bench::fail($sformatf("queue %0d: used entry %0d byte %0d is 0x%02h, 0x%02h expected (id %0d, chain of %0d bytes)", q,
+                       slot, position, value, expected[8 * position +: 8], queue.chains[c].head, queue.chains[c].total));
         return;
       end
       queue.chains[c].used_mask[position] = 1;
@@ -883,7 +896,10 @@ package vtx_model;
         bench::fail($sformatf("queue %0d: used index in memory is %0d, %0d expected", q, bench::read_le(queue.used_base + 2, 2),
                        16'(queue.start_index + count)));
       for (int c = (count > queue.size) ? count - queue.size : 0; c < count; c++) begin
-        if (bench::read_le(used_entry_address(queue, c), 8) != used_entry(queue.chains[c]))
+        if (bench::read_le(used_entry_address(queue, c) + 4, 4) != 0)
+          used_len_wrong($sformatf("queue %0d: used entry of completion %0d has len %0d, 0 expected", q, c,
+                                   bench::read_le(used_entry_address(queue, c) + 4, 4)));
+        else if (bench::read_le(used_entry_address(queue, c), 8) != used_entry(queue.chains[c]))
           bench::fail($sformatf("queue %0d: used entry of completion %0d is 0x%016h, 0x%016h expected", q, c,
                          bench::read_le(used_entry_address(queue, c), 8), used_entry(queue.chains[c])));
         if ({bench::read_le(shadow_entry_address(queue, c) + 8, 8), bench::read_le(shadow_entry_address(queue, c), 8)} !=

@@ -418,6 +418,27 @@
     end
   endtask
 
+  // USED LENGTHS
+  // Six chains of 60 to 1,500 frame bytes from used index 0. Each used entry's len must read 0.
+  task automatic used_lengths();
+    int q;
+    longint unsigned entry;
+    q = 4;
+    guest::place(q, 16, 0);
+    program_queue(q);
+    for (int k = 0; k < 6; k++)
+      void'(guest::add_frame(q, bench::random_range(60, 1500), -1));
+    guest::publish(q);
+    ring_published(q);
+    wait_done();
+    for (int slot = 0; slot < 6; slot++) begin
+      entry = bench::read_le(guests[q].used_base + 4 + 8 * slot, 8);
+      if (entry[63:32] != 0)
+        bench::fail($sformatf("queue %0d: used entry %0d reads id %0d len %0d, len 0 expected", q, slot, entry[31:0],
+                              entry[63:32]));
+    end
+  endtask
+
   // LATENCY
   // The guest publishes eight chains and rings for them one at a time, so that every doorbell after the
   // first finds its head already fetched.
@@ -447,6 +468,7 @@
         wait_done();
       end
     end
+    used_lengths();
     bench::note($sformatf("%0d prefetch hits, %0d misses", latency_hits, latency_misses));
     if (latency_hits == 0)
       bench::fail("no doorbell was a prefetch hit");
