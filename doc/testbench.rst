@@ -80,7 +80,7 @@ Runs
      - R6, R15
      -
    * - ``stale``
-     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues, so the fill register is full and a beat is dropped and fetched again) while a queue is programmed and two are read back
+     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues, so the fill register is full and a beat is dropped and fetched again) while a queue is programmed and two are read back; then doorbells without effect (each with its queue's own D): one every second cycle for an idle queue while queue 62's eight chains must be sent within 10,000 cycles, one every cycle for queues 62 and 64 while their eight chains each must be sent, and one every cycle for an idle queue while 20 reads of another queue's ``Q_AVAIL_INDEX`` and ``Q_LAST_AVAIL`` must be answered
      - R5, R8, R20
      -
    * - ``order``

@@ -748,6 +748,116 @@
     end
   endtask
 
+  // DOORBELL FLOODS
+  // Doorbells without effect, each with its queue's own index D, one every gap cycles in turn over the queues.
+  int flood_queues[$];
+
+  task automatic flood_doorbells(int gap);
+    int turn;
+    turn = 0;
+    doorbell_gap = gap;
+    while (flooding) begin
+      if (doorbells.size() < 2) begin
+        ring(flood_queues[turn], vtx_model::queues[flood_queues[turn]].avail_index);
+        turn = (turn + 1) % flood_queues.size();
+      end
+      @(posedge clk_core);
+    end
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    doorbell_gap = 1;
+  endtask
+
+  // Waits for every chain of the queues, and fails when they are not sent in time.
+  task automatic wait_sent(int queues[$], int limit, string what);
+    bit done;
+    int waited;
+    waited = 0;
+    do begin
+      done = 1;
+      foreach (queues[i])
+        done &= model::queue_done(queues[i]);
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done)
+      foreach (queues[i])
+        bench::fail($sformatf("%s: queue %0d sent %0d of %0d chains in %0d cycles", what, queues[i],
+                              vtx_model::queues[queues[i]].frames_seen, vtx_model::queues[queues[i]].chains.size(), limit));
+  endtask
+
+  task automatic doorbell_floods();
+    int busy[$];
+    guest::place(62, 16, 0);
+    program_queue(62);
+    guest::place(63, 16, 0);
+    program_queue(63);
+    guest::place(64, 16, 0);
+    program_queue(64);
+
+    // a doorbell every second cycle for an idle queue while queue 62 waits for the service scheduler
+    for (int k = 0; k < 8; k++)
+      void'(guest::add_frame(62, bench::random_range(20, 300), -1));
+    guest::publish(62);
+    ring_published(62);
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    flood_queues = '{63};
+    flooding = 1;
+    fork
+      flood_doorbells(2);
+    join_none
+    busy = '{62};
+    wait_sent(busy, 10000, "doorbells every second cycle for queue 63");
+    flooding = 0;
+    wait_done();
+
+    // a doorbell every cycle for the busy queues themselves
+    for (int k = 0; k < 8; k++) begin
+      void'(guest::add_frame(62, bench::random_range(20, 300), -1));
+      void'(guest::add_frame(64, bench::random_range(20, 300), -1));
+    end
+    guest::publish(62);
+    guest::publish(64);
+    ring_published(62);
+    ring_published(64);
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    flood_queues = '{62, 64};
+    flooding = 1;
+    fork
+      flood_doorbells(1);
+    join_none
+    busy = '{62, 64};
+    wait_sent(busy, 10000, "doorbells every cycle for the busy queues");
+    flooding = 0;
+    wait_done();
+
+    // a doorbell every cycle for an idle queue while another queue's indices are read
+    select_queue(40);
+    flood_queues = '{63};
+    flooding = 1;
+    fork
+      flood_doorbells(1);
+    join_none
+    for (int i = 0; i < 20; i++) begin
+      int failures;
+      failures = fail_count;
+      if (i % 2 == 0)
+        expect_reg(REG_Q_AVAIL_INDEX, vtx_model::queues[40].avail_index, 32'h0000_FFFF);
+      else
+        expect_reg(REG_Q_LAST_AVAIL, vtx_model::queues[40].next_slot, 32'h0000_FFFF);
+      if (fail_count > failures) begin
+        bench::fail($sformatf("register read %0d of 20 failed under a doorbell every cycle", i + 1));
+        break;
+      end
+    end
+    flooding = 0;
+    wait_done();
+  endtask
+
   task automatic test_stale();
     int q;
     bit [15:0] first;
@@ -860,6 +970,8 @@
     for (int other = 45; other < 61; other++)
       ring_published(other);
     wait_done();
+
+    doorbell_floods();
   endtask
 
   // COMPLETION ORDER
