@@ -36,6 +36,7 @@ Models and checks
 - Host memory holds one 64-byte line an entry. Writes land when their B response is sent, and lines can be set to answer SLVERR.
 - The AXI4 slave answers each read 64 to 256 cycles after its address, in any order across IDs and in order within one, one beat a cycle with beats of different IDs interleaved. Write responses follow after a random delay, in any order across IDs. A chosen line's responses can be held. A core reset drops every outstanding transfer.
 - The stream sink gathers the words of each ``tid`` into a frame. At ``tlast`` the frame must equal the next expected frame of one of the lane's queues, so every queue keeps its avail order while the order between queues of a lane stays free. Frames with a read error are checked for length and ``tuser`` only.
+- A used entry's ``len`` must be 0, because a transmit chain has no device-writable buffer. A nonzero ``len`` is reported once a run and the entry is otherwise taken, so that the other checks go on.
 - Every written byte must belong to a used entry, a packed descriptor or a used index of an enabled queue, or to a bitmap word. Entries are compared when their responses are sent. A used-index write must not step back, must not be issued before the responses of both entries of every completion it covers, and must not start while another of its queue is in flight.
 - A bitmap write must carry exactly the 8 strobes of its word, never clear a bit, and set only pages whose guest writes had their responses before its address. A word whose read had an error response must be written as all ones. After a flush the bitmap must hold every page of a guest write that had its response before the flush request was raised, and at the end of a run it must equal the pages written.
 - Port assertions: no ``valid`` or ``ready`` output high at any edge while its domain's reset input is low, no unknown control output after reset, requests held stable until their handshake (AR, AW, W, stream), arlen and awlen at most 63, no burst across 4 KB, address bits 63:48 zero, IDs in their ranges, descriptor and bitmap reads of one beat, buffer reads within the max-read-request size, no read ID reused before its last beat, ``wlast`` on the last beat, full ``tkeep`` but on the last word, a last word's ``tkeep`` contiguous from byte 0, and the four-phase order of ``reg_req`` and ``reg_ack``.
@@ -45,7 +46,7 @@ Models and checks
 - Design assertions run with every test. Commit retirement asserts that its head and tail pointers, and its last opened slot whenever a write is marked sent, name one of its six batch slots. The sign-off command's design check refuses a bench that reaches inside the design, so this assertion stands in the RTL, as the lane's does. Letting the tail reach 6 in a local copy made it fail at 2,536 ns of the ``order`` run, 1.1 us before the port checks saw a wrong used index.
 - A read of ``Q_SHADOW_INDEX`` of an idle queue must give its last completion count exactly. A read of a busy queue must lie between the completions posted before the request was raised and the chains handed out when it is answered.
 
-A watchdog ends a run with ``BENCH FAIL`` after 200 us (400 us for ``workload``), and a run stops after 20 failures.
+A watchdog ends a run with ``BENCH FAIL`` after 200 us (600 us for ``workload``), and a run stops after 20 failures.
 
 Runs
 ----
@@ -59,15 +60,15 @@ Runs
      - Review rows
      - Prints
    * - ``workload``
-     - all 256 queues programmed, two 1,036-byte chains each, ``tready`` always high, dirty logging on with each used ring in its own bitmap word (more words than the coalescing table holds) and in page q mod 64 of it, so that every bit position is marked; after the measurement one short chain a queue rung from queue 255 down to 0, 24 cycles apart with a fixed read latency, so that each queue alone waits for the service scheduler; then an avail read error on every queue, with the error flag of each read back
+     - all 256 queues programmed, two 1,036-byte chains each, ``tready`` always high, dirty logging on with each used ring in its own bitmap word (more words than the coalescing table holds) and in page q mod 64 of it, so that every bit position is marked; then queues 0, 7, 14 and so on, four a lane, with rings of 256 kept full by the guest (doorbells at least four cycles apart, write responses after 64 to 256 cycles, see Plan, Throughput), measured over 30,000 cycles after 6,000 of warm-up; after the measurements one short chain a queue rung from queue 255 down to 0, 24 cycles apart with a fixed read latency, so that each queue alone waits for the service scheduler; then an avail read error on every queue, with the error flag of each read back
      - R8, R10
-     - ``FIGURE stream_bytes_per_cycle`` over the frames from one eighth to seven eighths, ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window
+     - ``FIGURE spread_bytes_per_cycle`` over the frames of the first phase from one eighth to seven eighths, ``FIGURE full_ring_bytes_per_cycle`` of the second, ``FIGURE stream_bytes_per_cycle`` as the lower of the two (the run fails below 35.8), ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window of the first phase
    * - ``merge``
-     - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame
+     - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame; then, with ``tready`` low and reads after 16 cycles, lane 0 full with six 1,000-byte frames of one queue and one to four more of its chains waiting, and 1,500 cycles later six such chains of a lane 1 queue, every line of whose buffers must be read within 5,000 cycles
      - R11
      - ``FIGURE merge_bytes_per_cycle`` and ``FIGURE merge_ideal_bytes_per_cycle`` of the length with the lower ratio
    * - ``latency``
-     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between
+     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between; then six chains of 60 to 1,500 frame bytes on a fifth queue from used index 0, whose used entries must read ``len`` 0
      - R5, R9
      - ``FIGURE db_to_ar_cycles``, the worst over hits; fails when no hit happened
    * - ``chains``
@@ -79,7 +80,7 @@ Runs
      - R6, R15
      -
    * - ``stale``
-     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues, so the fill register is full and a beat is dropped and fetched again) while a queue is programmed and two are read back
+     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues, so the fill register is full and a beat is dropped and fetched again) while a queue is programmed and two are read back; then doorbells without effect (each with its queue's own D): one every second cycle for an idle queue while queue 62's eight chains must be sent within 10,000 cycles, one every cycle for queues 62 and 64 while their eight chains each must be sent, and one every cycle for an idle queue while 20 reads of another queue's ``Q_AVAIL_INDEX`` and ``Q_LAST_AVAIL`` must be answered
      - R5, R8, R20
      -
    * - ``order``
@@ -153,7 +154,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - Limit
    * - ``stream_bytes_per_cycle``
      - ``workload``
-     - 38.55
+     - 24.55 (38.55 in the first phase, 24.55 with full rings)
      - at least 35.8
    * - ``merge_bytes_per_cycle`` against ``merge_ideal_bytes_per_cycle``
      - ``merge``
@@ -165,7 +166,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - at most 6
    * - ``cycles``
      - ``workload``
-     - 260,460
+     - 436,908
      -
 
 The twelve runs took 13.7 s and 19.2 s of simulation together in two sign-off bench checks on a shared machine (``workload`` 5.5 to 6.9 s, ``regs`` 1.3 to 2.3 s, ``order`` 1.2 to 1.9 s, ``reset_core`` 1.1 to 1.8 s, each of the others 1.6 s or less), against the limit of 40 s. The time grows with the load of the machine.
@@ -343,7 +344,7 @@ The interface specification leaves these points open, and the model takes the re
 - The virtio-net header carries ``flags`` at byte 0, ``csum_start`` at bytes 6 and 7 and ``csum_offset`` at bytes 8 and 9, little-endian. The checksum is the usual folded sum, so all-zero data gives 0xFFFF.
 - A chain of at most 12 bytes counts as L = 0 and is dropped.
 - A queue whose chain was dropped keeps taking heads.
-- ``len`` of a used entry and of a packed descriptor counts the header.
+- ``len`` of a packed descriptor counts the header.
 - The wrap counter is 1 from enable until n mod S next returns to 0.
 - ``ERROR_COUNT`` counts every R beat and every B response with an error.
 - After a core reset, a disabled queue with nothing in flight accepts its registers even when ``Q_LAST_AVAIL`` and ``Q_USED_INDEX`` differ, since software must program it again.

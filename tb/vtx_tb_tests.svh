@@ -54,6 +54,76 @@
     return guest::add_chain_at(q, addresses, lengths, needs_csum, csum_start, csum_offset);
   endfunction
 
+  // FULL RINGS
+  // Four queues a lane with rings of 256 that the guest keeps full. As soon as the used index in memory frees
+  // slots, the guest publishes 1,036-byte chains there and rings for them, and doorbells are at least four cycles
+  // apart. The rate is taken over 30,000 cycles after 6,000 cycles of warm-up.
+  localparam longint unsigned FULL_RING_BUFFERS = 64'h00AB_8000_0000;
+  localparam int FULL_RING_SIZE = 256;
+  localparam real PORT_BYTES_PER_CYCLE = 35.8;     // the stream goal, one 400 GbE port
+
+  function automatic bit fill_ring(int q);
+    guest_queue guest;
+    bit [15:0] used;
+    int free;
+    guest = guests[q];
+    used = bench::read_le(guest.used_base + 2, 2);
+    free = FULL_RING_SIZE - int'(16'(guest.avail_index - used));
+    for (int k = 0; k < free; k++)
+      void'(guest::add_frame(q, 1024, 0));
+    if (free > 0)
+      guest::publish(q);
+    return free > 0;
+  endfunction
+
+  task automatic full_ring_phase(output real rate);
+    int queues[$];
+    int turn;
+    longint first_bytes;
+    for (int i = 0; i < 4 * vtx_model::lanes; i++)
+      queues.push_back(7 * i);
+    foreach (queues[i]) begin
+      int q;
+      q = queues[i];
+      select_queue(q);
+      write_reg(REG_Q_CONTROL, 0);
+      guest::place_at(q, FULL_RING_SIZE, guest::region(q), guest::region(q) + 'h1000, guest::region(q) + 'h2000,
+                      guest::region(q) + 'h3000, FULL_RING_BUFFERS + i * 'h10_0000, 'h10_0000, 0);
+      write_queue_reg(REG_Q_SIZE, FULL_RING_SIZE);
+      program_queue(q);
+      bench::write_le(guests[q].used_base + 2, guests[q].avail_index, 2);
+    end
+    write_delay_min = 64;
+    write_delay_max = 256;
+    doorbell_gap = 4;
+    foreach (queues[i]) begin
+      void'(fill_ring(queues[i]));
+      ring_published(queues[i]);
+    end
+
+    turn = 0;
+    first_bytes = 0;
+    for (int cycle = 0; cycle < 36000; cycle++) begin
+      @(posedge clk_core);
+      if (cycle == 6000)
+        first_bytes = stream_bytes;
+      if (doorbells.size() == 0)
+        for (int k = 0; k < queues.size(); k++) begin
+          turn = (turn + 1) % queues.size();
+          if (fill_ring(queues[turn])) begin
+            ring_published(queues[turn]);
+            break;
+          end
+        end
+    end
+    rate = real'(stream_bytes - first_bytes) / 30000.0;
+    bench::note($sformatf("full rings: %0d queues, %0.2f bytes a cycle", queues.size(), rate));
+    write_delay_min = 1;
+    write_delay_max = 40;
+    doorbell_gap = 1;
+    wait_done();
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     int per_queue;
@@ -62,6 +132,7 @@
     longint first_bytes;
     real first_ns;
     real rate;
+    real full_rate;
     int taken [256];
     int errors_before;
     int waited;
@@ -100,9 +171,20 @@
     while (stream_frames < total * 7 / 8)
       @(posedge clk_core);
     rate = real'(stream_bytes - first_bytes) / real'(core_cycle - first_cycle);
-    $display("FIGURE stream_bytes_per_cycle %0.2f", rate);
+    bench::note($sformatf("all queues: %0.2f bytes a cycle", rate));
     $display("FIGURE sustain_start_ns %0.1f", first_ns);
     $display("FIGURE sustain_end_ns %0.1f", $realtime);
+    wait_done();
+
+    // The figure is the lower of the two rates.
+    full_ring_phase(full_rate);
+    $display("FIGURE spread_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE full_ring_bytes_per_cycle %0.2f", full_rate);
+    if (full_rate < rate)
+      rate = full_rate;
+    $display("FIGURE stream_bytes_per_cycle %0.2f", rate);
+    if (rate < PORT_BYTES_PER_CYCLE)
+      bench::fail($sformatf("stream rate %0.2f bytes a cycle, below the port's %0.1f", rate, PORT_BYTES_PER_CYCLE));
 
     // One short chain a queue, rung from queue 255 down to 0 with a fixed read latency and far enough apart
     // that each queue's heads arrive while no other queue waits for the service scheduler.
@@ -252,6 +334,67 @@
     check_byte_count();
   endtask
 
+  // BUFFER READS OF ONE QUEUE
+  bit watch_reads = 0;
+  longint unsigned watch_first = 0;
+  longint unsigned watch_end = 0;
+  int watch_lines = 0;
+
+  always @(posedge clk_core)
+    if (watch_reads && m_axi_arvalid && m_axi_arready && m_axi_arid >= 8'hC0 && m_axi_araddr >= watch_first &&
+        m_axi_araddr < watch_end)
+      watch_lines += m_axi_arlen + 1;
+
+  // Lane 0 stages six 1,000-byte frames of queue A with tready low, and A's further chains wait for room in it.
+  // Queue B of the empty lane 1 must still be granted and have all its buffers read.
+  task automatic lane_blocking();
+    int a;
+    int b;
+    int extra;
+    int expected;
+    int waited;
+    a = 4 * vtx_model::lanes;
+    b = a + 1;
+    guest::place(a, 16, 0);
+    program_queue(a);
+    guest::place(b, 16, 0);
+    program_queue(b);
+    read_latency_min = 16;
+    read_latency_max = 16;
+    tready_mode = 2;
+    extra = bench::random_range(1, 4);
+    for (int k = 0; k < 6 + extra; k++)
+      void'(guest::add_frame(a, 1000, 0));
+    guest::publish(a);
+    ring_published(a);
+    wait_cycles(1500);
+
+    watch_first = guests[b].buffer_next;
+    for (int k = 0; k < 6; k++)
+      void'(guest::add_frame(b, 1000, 0));
+    watch_end = guests[b].buffer_next;
+    expected = (watch_end - watch_first) / 64;
+    watch_lines = 0;
+    watch_reads = 1;
+    guest::publish(b);
+    ring_published(b);
+    waited = 0;
+    while (watch_lines < expected && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    watch_reads = 0;
+    bench::note($sformatf("lane 0 full with %0d chains of queue %0d: %0d of %0d buffer lines of queue %0d read in %0d cycles",
+                          6 + extra, a, watch_lines, expected, b, waited));
+    if (watch_lines < expected)
+      bench::fail($sformatf("queue %0d of an empty lane had %0d of its %0d buffer lines read in 5,000 cycles while lane 0 was full",
+                            b, watch_lines, expected));
+    tready_mode = 0;
+    read_latency_min = 64;
+    read_latency_max = 256;
+    wait_done();
+  endtask
+
   task automatic test_merge();
     real rate_full;
     real ideal_full;
@@ -264,6 +407,7 @@
     merge_phase(1024, 5, rate_full, ideal_full);
     merge_phase(1000, 5, rate_partial, ideal_partial);
     clear_during_burst();
+    lane_blocking();
     if (rate_full / ideal_full <= rate_partial / ideal_partial) begin
       $display("FIGURE merge_bytes_per_cycle %0.3f", rate_full);
       $display("FIGURE merge_ideal_bytes_per_cycle %0.3f", ideal_full);
@@ -271,6 +415,27 @@
     else begin
       $display("FIGURE merge_bytes_per_cycle %0.3f", rate_partial);
       $display("FIGURE merge_ideal_bytes_per_cycle %0.3f", ideal_partial);
+    end
+  endtask
+
+  // USED LENGTHS
+  // Six chains of 60 to 1,500 frame bytes from used index 0. Each used entry's len must read 0.
+  task automatic used_lengths();
+    int q;
+    longint unsigned entry;
+    q = 4;
+    guest::place(q, 16, 0);
+    program_queue(q);
+    for (int k = 0; k < 6; k++)
+      void'(guest::add_frame(q, bench::random_range(60, 1500), -1));
+    guest::publish(q);
+    ring_published(q);
+    wait_done();
+    for (int slot = 0; slot < 6; slot++) begin
+      entry = bench::read_le(guests[q].used_base + 4 + 8 * slot, 8);
+      if (entry[63:32] != 0)
+        bench::fail($sformatf("queue %0d: used entry %0d reads id %0d len %0d, len 0 expected", q, slot, entry[31:0],
+                              entry[63:32]));
     end
   endtask
 
@@ -303,6 +468,7 @@
         wait_done();
       end
     end
+    used_lengths();
     bench::note($sformatf("%0d prefetch hits, %0d misses", latency_hits, latency_misses));
     if (latency_hits == 0)
       bench::fail("no doorbell was a prefetch hit");
@@ -582,6 +748,116 @@
     end
   endtask
 
+  // DOORBELL FLOODS
+  // Doorbells without effect, each with its queue's own index D, one every gap cycles in turn over the queues.
+  int flood_queues[$];
+
+  task automatic flood_doorbells(int gap);
+    int turn;
+    turn = 0;
+    doorbell_gap = gap;
+    while (flooding) begin
+      if (doorbells.size() < 2) begin
+        ring(flood_queues[turn], vtx_model::queues[flood_queues[turn]].avail_index);
+        turn = (turn + 1) % flood_queues.size();
+      end
+      @(posedge clk_core);
+    end
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    doorbell_gap = 1;
+  endtask
+
+  // Waits for every chain of the queues, and fails when they are not sent in time.
+  task automatic wait_sent(int queues[$], int limit, string what);
+    bit done;
+    int waited;
+    waited = 0;
+    do begin
+      done = 1;
+      foreach (queues[i])
+        done &= model::queue_done(queues[i]);
+      if (!done) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (!done && waited < limit);
+    if (!done)
+      foreach (queues[i])
+        bench::fail($sformatf("%s: queue %0d sent %0d of %0d chains in %0d cycles", what, queues[i],
+                              vtx_model::queues[queues[i]].frames_seen, vtx_model::queues[queues[i]].chains.size(), limit));
+  endtask
+
+  task automatic doorbell_floods();
+    int busy[$];
+    guest::place(62, 16, 0);
+    program_queue(62);
+    guest::place(63, 16, 0);
+    program_queue(63);
+    guest::place(64, 16, 0);
+    program_queue(64);
+
+    // a doorbell every second cycle for an idle queue while queue 62 waits for the service scheduler
+    for (int k = 0; k < 8; k++)
+      void'(guest::add_frame(62, bench::random_range(20, 300), -1));
+    guest::publish(62);
+    ring_published(62);
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    flood_queues = '{63};
+    flooding = 1;
+    fork
+      flood_doorbells(2);
+    join_none
+    busy = '{62};
+    wait_sent(busy, 10000, "doorbells every second cycle for queue 63");
+    flooding = 0;
+    wait_done();
+
+    // a doorbell every cycle for the busy queues themselves
+    for (int k = 0; k < 8; k++) begin
+      void'(guest::add_frame(62, bench::random_range(20, 300), -1));
+      void'(guest::add_frame(64, bench::random_range(20, 300), -1));
+    end
+    guest::publish(62);
+    guest::publish(64);
+    ring_published(62);
+    ring_published(64);
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    flood_queues = '{62, 64};
+    flooding = 1;
+    fork
+      flood_doorbells(1);
+    join_none
+    busy = '{62, 64};
+    wait_sent(busy, 10000, "doorbells every cycle for the busy queues");
+    flooding = 0;
+    wait_done();
+
+    // a doorbell every cycle for an idle queue while another queue's indices are read
+    select_queue(40);
+    flood_queues = '{63};
+    flooding = 1;
+    fork
+      flood_doorbells(1);
+    join_none
+    for (int i = 0; i < 20; i++) begin
+      int failures;
+      failures = fail_count;
+      if (i % 2 == 0)
+        expect_reg(REG_Q_AVAIL_INDEX, vtx_model::queues[40].avail_index, 32'h0000_FFFF);
+      else
+        expect_reg(REG_Q_LAST_AVAIL, vtx_model::queues[40].next_slot, 32'h0000_FFFF);
+      if (fail_count > failures) begin
+        bench::fail($sformatf("register read %0d of 20 failed under a doorbell every cycle", i + 1));
+        break;
+      end
+    end
+    flooding = 0;
+    wait_done();
+  endtask
+
   task automatic test_stale();
     int q;
     bit [15:0] first;
@@ -694,6 +970,8 @@
     for (int other = 45; other < 61; other++)
       ring_published(other);
     wait_done();
+
+    doorbell_floods();
   endtask
 
   // COMPLETION ORDER
