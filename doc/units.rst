@@ -141,7 +141,7 @@ A context is allocated to each head and reads its chain one descriptor a read (t
    * - 5
      - next descriptor read at the AR port
 
-When the chain ends, the context asks the queue's lane (``q mod LANES``) for a frame with ``frame_*``. A context may ask only after every older context of the same queue has been granted, which keeps avail order within a lane. Ready contexts are picked round-robin, and the request is registered. ``frame_ready[lane]`` and ``frame_slot[lane]`` come from the lane in the same cycle. ``frame_rows`` is ``ceil(L / 16)``, ``frame_bytes`` the chain's byte count, and ``frame_drop`` asks for a completion without data (rows 0). The lane grants a request in the next cycle at the earliest, and the walk raises its next request two cycles after a grant, so it gets at most one frame every third cycle.
+When the chain ends, the context asks the queue's lane (``q mod LANES``) for a frame with ``frame_*``. A context may ask only after every older context of the same queue has been granted, which keeps avail order within a lane. Ready contexts are picked round-robin, and the request is registered. ``frame_ready[lane]`` and ``frame_slot[lane]`` come from the lane in the same cycle. ``frame_rows`` is ``ceil(L / 16)``, ``frame_bytes`` the chain's byte count, and ``frame_drop`` asks for a completion without data (rows 0). The lane grants a request in the next cycle at the earliest, and the walk raises its next request two cycles after a grant, so it gets at most one frame every third cycle. A request that is not granted in its second cycle is withdrawn, and the next ready context is picked two cycles later, so a context waiting for room in a full lane holds back only the later contexts of its own queue.
 
 After the grant the context's descriptors are read back from the window, at most one every third cycle, and each buffer is issued on ``dr_*`` in chain order, split at max-read-request boundaries (``64 << cfg_mrrs``). The first read of a buffer runs to the next boundary, and every later one but the last is a whole block.
 
