@@ -152,7 +152,7 @@ Write IDs
 
    * - ID
      - Use
-   * - 0x00 to 0x05
+   * - 0x00 to 0x0B
      - batch slots; slot k sends all its writes on ID k and holds no other batch until it retires
    * - 0x0F
      - used-index writes; responses of one ID return in order, so the response is matched to the oldest index write in flight
@@ -161,7 +161,7 @@ Write IDs
    * - 0x20 (read)
      - bitmap reads, in order
 
-Index writes have their own ID so that a full set of batch slots never blocks them. Six slots bound the unit to six batches in flight, so with a write response latency of L cycles it posts at most 6 / L batches a cycle. The workload completes about one frame every 29 cycles (0.035 a cycle), which is one batch each when every frame is for another queue. Six slots keep up with that for L up to 171 cycles. Short frames can complete at one every 2 cycles for a burst, and the 128 staging records absorb such a burst until the slots catch up.
+Index writes have their own ID so that a full set of batch slots never blocks them. Twelve slots bound the unit to twelve batches in flight. A slot is held for its writes, their response latency and the wait for older slots to retire, so with responses after at most L cycles a slot is held for about L + 20 cycles and the unit posts at least 12 / (L + 20) batches a cycle. The port rate of 1,024-byte frames is one frame every 29 cycles, which is one batch each when every frame is for another queue. Twelve slots keep up with that for L up to about 330 cycles, and with the 64 to 256 cycles of the host behaviour in Plan, Throughput they leave room for one frame every 23 cycles. Short frames can complete at one every 2 cycles for a burst, and the 128 staging records absorb such a burst until the slots catch up.
 
 Retirement
 ~~~~~~~~~~
@@ -179,7 +179,7 @@ An error response counts as a response. The write path counts it, and nothing el
 Index coalescing
 ~~~~~~~~~~~~~~~~
 
-The index table has 4 entries, one a queue with retired completions that are not yet indexed. An entry offers an index write of its retired count when that count has moved past the value last offered and the queue has no index write in flight. Later retirements of the queue only raise the count, so they are coalesced into the next index write. The write is 2 bytes at used base + 2, with data ``{32{index}}`` and strobes on those 2 bytes.
+The index table has 8 entries, one a queue with retired completions that are not yet indexed. An entry is held for about one write response latency after its last retirement, so with frames of many queues interleaved the table must hold every queue that retires within one latency. Eight entries cover one frame every 29 cycles with responses after up to 230 cycles, and when the table is full a retirement of another queue waits for an entry. An entry offers an index write of its retired count when that count has moved past the value last offered and the queue has no index write in flight. Later retirements of the queue only raise the count, so they are coalesced into the next index write. The write is 2 bytes at used base + 2, with data ``{32{index}}`` and strobes on those 2 bytes.
 
 On the index write's response the entry sends the page of the index to the dirty logger and records the index in word 2 bits 63:48 (``Q_USED_INDEX``), with the used base in bits 47:0. The entry is freed when nothing is in flight or waiting and the count equals the index written. A retirement that finds no entry and no free one waits, and entries free without any batch slot, so this cannot deadlock.
 

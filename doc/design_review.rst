@@ -130,7 +130,7 @@ Run G passed a whole sign-off on a copy of its layout, and a review of that run 
    * - G1
      - Commit retirement read its six-entry slot arrays with a 3-bit head, which can name 6 or 7, so the RTL held x there. The equivalence job needed the reference's unknowns treated as free, and an x-optimistic read can hide a difference between simulation and gates.
      - medium
-     - The arrays are read by comparing the head with each slot. An assertion in the RTL, run by every bench test, checks that the pointers name one of six slots. The equivalence job runs with the checker's default treatment of x and fails on any read past an end.
+     - The arrays are read by comparing the head with each slot. An assertion in the RTL, run by every bench test, checks that the pointers name a slot. The equivalence job runs with the checker's default treatment of x and fails on any read past an end.
      - ``make equiv`` (proved in 33 s in run M), the bench, the assertion's failing run in Testbench
    * - G2
      - Sign-off's RTL check paired ``entry_base`` and ``slot_bases``, numbered 47:2, two bits off, and a ``[[retimed]]`` entry whose premise was false left 610 compare points to random runs.

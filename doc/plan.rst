@@ -182,7 +182,7 @@ The merge has a two-word gearbox for each lane and grants whole 64-byte words ro
 Commit and dirty logging
 ------------------------
 
-Completions of a queue retire in avail order. The used index written is one past the last completion whose used entry and packed descriptor, and those of every earlier completion, have their write responses. A queue has at most one used-index write in flight, and later completions coalesce into the next one, so the guest's index never runs ahead of the shadow ring and never steps back. Writes are gathered a queue at a time into batches whose used entries start in one 64-byte line and whose descriptors lie in one line, so a batch is at most four completions. Every write is one beat on a 64-byte aligned address, so none crosses 4 KB, and a used entry that straddles a line gets a second write for its length. Six batch slots and a four-entry used-index table are enough for the workload's rate. The shadow index and wrap-counter update is a one-cycle loop in flops with a bypass ahead of the macro read, so one queue can commit every cycle. The commit specification gives the details.
+Completions of a queue retire in avail order. The used index written is one past the last completion whose used entry and packed descriptor, and those of every earlier completion, have their write responses. A queue has at most one used-index write in flight, and later completions coalesce into the next one, so the guest's index never runs ahead of the shadow ring and never steps back. Writes are gathered a queue at a time into batches whose used entries start in one 64-byte line and whose descriptors lie in one line, so a batch is at most four completions. Every write is one beat on a 64-byte aligned address, so none crosses 4 KB, and a used entry that straddles a line gets a second write for its length. Twelve batch slots and an eight-entry used-index table keep up with the port rate when every frame is for another queue and write responses take up to 256 cycles. The shadow index and wrap-counter update is a one-cycle loop in flops with a bypass ahead of the macro read, so one queue can commit every cycle. The commit specification gives the details.
 
 The dirty logger marks each 4 KB page of a guest write only after the write's B response, so a mark cannot reach the bitmap before the data that it covers. Marks are coalesced by half bitmap word, 32 pages an entry, in a 128-entry table that holds each entry's valid bit, tag and mask in its macro. A word is written back by reading it, OR-ing the marks in and writing it, from one of four write-back slots. Each tile has a bitmap of its own, because two tiles doing a read, OR and write on one word would lose each other's marks. Software exchanges and ORs the tiles' bitmaps.
 

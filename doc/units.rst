@@ -259,7 +259,7 @@ Output merge
 Commit and dirty logger
 -----------------------
 
-``vtx_commit`` takes completions from the lanes (round-robin, one a cycle), owns word 2 of the queue context, the shadow state (``u_shadow_base``, ``u_shadow_state``, each ``vtx_sram_256x64``) and the commit staging (``u_staging_low``, ``u_staging_high``, ``vtx_sram_rf_128x64``, 128 records), and writes through ``cm_aw_*``, ``cm_w_*`` and ``cm_b_valid``. In flops it keeps the assignment stages with the loop and evicted registers, six batch slots (write IDs 0x00 to 0x05) and a used-index table of four entries (write ID 0x0F). A completion's first write is offered 9 cycles after its ``done`` handshake at the earliest.
+``vtx_commit`` takes completions from the lanes (round-robin, one a cycle), owns word 2 of the queue context, the shadow state (``u_shadow_base``, ``u_shadow_state``, each ``vtx_sram_256x64``) and the commit staging (``u_staging_low``, ``u_staging_high``, ``vtx_sram_rf_128x64``, 128 records), and writes through ``cm_aw_*``, ``cm_w_*`` and ``cm_b_valid``. In flops it keeps the assignment stages with the loop and evicted registers, twelve batch slots (write IDs 0x00 to 0x0B) and a used-index table of eight entries (write ID 0x0F). A completion's first write is offered 9 cycles after its ``done`` handshake at the earliest.
 
 Word 2 holds the used ring base in bits 47:0 and the used index last written in bits 63:48. ``shadow_*`` gives the registers word 0 (shadow base) and word 1 (completion count n in bits 15:0, ring size log2 in bits 19:16, lap parity in bit 20) under the same rule as ``ctx_*``. The lap parity is the wrap counter inverted. A register write of word 1 always writes bit 20 as 0, so a write of ``Q_USED_INDEX`` starts the queue with wrap counter 1. ``commit_busy`` answers ``busy_queue`` like ``avail_busy``, for an index-table entry or a word-2 update of that queue. ``mark_*`` sends each guest page to mark, after its write response. The commit unit also sees ``flush_start``, and holds ``mark_drain`` high while marks of writes issued before the flush are still to come, so the dirty logger ends a flush only after them.
 
