@@ -152,13 +152,13 @@ While the core domain is in reset, and until the register side has seen the core
 Doorbells and queue processing
 ------------------------------
 
-A doorbell is taken when ``db_valid`` and ``db_ready`` are both high. ``db_ready`` is high whenever the doorbell input register is empty or being emptied; a doorbell is never lost once taken.
+A doorbell is taken when ``db_valid`` and ``db_ready`` are both high, and it is never lost once taken. ``db_ready`` is high exactly when the doorbell input register is empty. A doorbell taken in cycle n normally leaves the register in cycle n + 1, so ``db_ready`` is low in cycle n + 1 and high again in cycle n + 2, and doorbells are taken at most one every two cycles. The doorbell stays in the register for one more cycle, with ``db_ready`` low, each time a heads beat of an avail read arrives while the previous heads beat still waits to be written into the prefetch memory. This can happen only while avail read beats (IDs 0x00 to 0x07) arrive in three or more consecutive cycles.
 
 Each queue keeps a doorbell index D (``Q_AVAIL_INDEX``) and the index of the next avail slot to consume, ``last_avail`` (``Q_LAST_AVAIL``). A doorbell with index X for an enabled queue sets D to X only when ``(X - D) mod 65536`` lies between 1 and the ring size. Any other doorbell, and every doorbell for a disabled queue, is taken and has no effect on D. Doorbells for one queue are applied in the order taken. The block sends the chains of ring slots ``last_avail`` up to D - 1, in slot order.
 
 Avail heads are held in a prefetch memory, up to eight for each queue. A head is held only for a slot below an avail index that the block has seen, either D or the ring's ``idx`` field read from memory. When a queue has work and no held head, the block reads the ring's ``idx`` field (2 bytes at avail base + 2), then the heads from ``last_avail`` to the end of that slot's aligned group of eight (slots 8k to 8k + 7), the end of the ring or the end of the 64-byte line, whichever comes first, in one beat that never crosses 4 KB, and drops the heads at or beyond the larger of D and the ``idx`` read, measured from ``last_avail``. A head read ahead of its publication would belong to the previous lap, so it is never used.
 
-A doorbell is a prefetch hit when its queue's next head is already held. This happens when a guest publishes entries ahead of its doorbells. On a hit, with the AR channel idle and doorbells arriving no faster than one every two cycles, ``m_axi_arvalid`` is high with the first descriptor read of that chain at most 6 ``clk_core`` cycles after the cycle in which ``db_valid`` and ``db_ready`` were both high.
+A doorbell is a prefetch hit when its queue's next head is already held. This happens when a guest publishes entries ahead of its doorbells. On a hit, with the AR channel idle and the doorbell leaving its register in the cycle after it was taken, ``m_axi_arvalid`` is high with the first descriptor read of that chain at most 6 ``clk_core`` cycles after the cycle in which ``db_valid`` and ``db_ready`` were both high.
 
 Frames
 ------

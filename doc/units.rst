@@ -48,6 +48,7 @@ Avail fetch
 
 - Word 0 holds the descriptor table base in bits 47:0 and ``last_avail`` in bits 63:48. Word 1 holds the avail ring base in bits 47:0 and the doorbell index D in bits 63:48. Word 3 holds the ring size's log2 in bits 3:0.
 - It hands heads to the walk on ``head_*``: queue, descriptor index, ``head_desc_addr`` (table base + 16 x index), table base and size log2. ``head_*`` comes from a register.
+- ``db_ready`` is the inverse of the doorbell port register's valid, so the register takes a doorbell only while empty and the cycle after every doorbell issue has none.
 - It issues avail reads on ``av_ar_*`` with tags 0 to 7 (one queue a tag, so at most eight queues fetch at once), one beat each at a 64-byte aligned address, and takes their beats on ``av_r_valid``.
 
 Every operation, a doorbell or a queue chosen by the service scheduler, runs through one pipeline:
@@ -58,13 +59,13 @@ Every operation, a doorbell or a queue chosen by the service scheduler, runs thr
    * - Stage
      - Work
    * - issue
-     - words 0, 1 and 3 and the prefetch row are addressed. A doorbell takes the ports ahead of any write. The scheduler issues only into an empty pipeline with no doorbell, write or fill waiting.
+     - words 0, 1 and 3 and the prefetch row are addressed. A doorbell takes the ports ahead of any write and waits only for a fill (see below). The scheduler issues with no doorbell, write or fill waiting, no operation in the decide stage and none of its own in the read stage.
    * - read
      - macro read. The held count is sampled, and the newest ``last_avail``, D and held count of the same queue are taken from the decide and retire stages and the deferred write.
    * - decide
      - the D rule, head select and the carry-select add of table base + 16 x head. A held head is taken into ``head_*``, or with no head held a fetch is started.
    * - retire
-     - words 0 and 1, the held count and the pending flag are written. A word write that loses the port to a doorbell waits in the deferred register, and two writes for one queue merge there.
+     - words 0 and 1, the held count and the pending flag are written. A word write that loses the port to a doorbell waits in the deferred register, and two writes for one queue merge there. The scheduler's rule keeps another queue's write out of the deferred register whenever a doorbell issues with a write due, and an assertion checks it.
 
 Doorbell cycle table on a prefetch hit (cycle 0 is the doorbell handshake):
 
@@ -88,9 +89,9 @@ Doorbell cycle table on a prefetch hit (cycle 0 is the doorbell handshake):
    * - 6
      - ``m_axi_arvalid`` high at the port
 
-This holds with the AR channel idle and doorbells no closer than every second cycle. Closer doorbells can wait for a word write.
+This holds with the AR channel idle and the doorbell issuing in the cycle after its handshake.
 
-On a miss the decide stage starts a fetch, which reads the ring's ``idx`` and then the heads. The ``idx`` beat passes a beat register, an index register that picks up its tag's fields, and a count register that computes the heads to hold before the heads read is requested. A heads beat is written to the prefetch row, with its held count, from the beat register, or waits in the fill register while an operation takes the port. A beat that finds the fill register full while an operation takes the port is dropped, and its queue fetches again. The queue is then served by the scheduler.
+On a miss the decide stage starts a fetch, which reads the ring's ``idx`` and then the heads. The ``idx`` beat passes a beat register, an index register that picks up its tag's fields, and a count register that computes the heads to hold before the heads read is requested. A heads beat is written to the prefetch row, with its held count, from the beat register, or waits in the fill register while an operation takes the port. A waiting fill is written in the next cycle, or a cycle later when a failed read's beat takes the held-count write, because no doorbell issues in the cycle after another and the scheduler waits for fills. A doorbell waits in its port register while the fill register is full and another heads beat is in the beat register, so no beat is lost. The queue is then served by the scheduler.
 
 .. list-table::
    :header-rows: 1
