@@ -374,6 +374,7 @@ Where requests meet
 
 - Two doorbells for one queue are applied in the order taken, each under the rule for D. A late doorbell with an older index has no effect.
 - A register write to an enabled or busy queue is refused with ``reg_err``.
+- A doorbell for a disabled queue never causes a register write to be refused. A write that sets the queue's ``enable`` and a doorbell for that queue taken while the write is in flight, or still held in the doorbell input register when ``reg_req`` rises: the doorbell may find the queue disabled or enabled (the order is free).
 - Two completions of one queue are posted and indexed in avail order. Completions of different queues are posted in any order.
 - Two dirty marks in one bitmap word are both set. Marks may reach memory in any order relative to later guest writes, but never before the response of the write that they cover.
 - A buffer-read ID is reused only after the last beat of its previous burst. Descriptor and avail IDs are reused only after their last beat.

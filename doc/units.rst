@@ -111,7 +111,7 @@ On a miss the decide stage starts a fetch, which reads the ring's ``idx`` and th
 
 So on a miss the first descriptor read reaches the AR port 24 cycles after the doorbell, plus two read latencies (AR handshake to R handshake).
 
-- ``avail_busy`` is high, one cycle after ``busy_queue`` changes, while the queue named by ``busy_queue`` has an avail read in flight or stands in the avail pipeline.
+- ``avail_busy`` is high, one cycle after ``busy_queue`` changes, while the queue named by ``busy_queue`` has an avail read in flight, a heads row in the fill register, or a word write in the retire stage or the deferred register. An operation of a disabled queue writes nothing, so a doorbell for it does not count.
 - ``avail_error_valid`` flags a queue whose avail read returned an error. Its held count goes to 15, and the queue takes no more heads until ``enable_set`` clears the count, that is until it is enabled again.
 
 Queue context
