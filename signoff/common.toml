@@ -109,9 +109,17 @@ reason = "request and response words, held stable while their toggle crosses and
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage*", "u_port_reset_sync.stage*"]
 modes = ["func"]
-reason = "asynchronous resets, each released through a synchronizer in both clock domains"
+reason = "the core reset, asserted at once and released through the two synchronizers on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage*"]
+modes = ["func"]
+reason = "the register reset, asserted at once and released through its synchronizer on clk_reg"
 
 # POWER
 # Activity is counted over the workload's sustained stretch, between the two
