@@ -92,7 +92,7 @@ Runs
      - R18, R19 (specification only)
      -
    * - ``regs``
-     - reset values, the two indices of every queue written one after the other before it was ever enabled (the queue stays idle), reserved bits, refused values, unmapped and unaligned addresses, refused writes to an enabled queue, a queue disabled with chains in flight and heads held whose new bases are refused until it is idle and whose old heads are never used, counters cleared by writes
+     - reset values, the two indices of every queue written one after the other before it was ever enabled (the queue stays idle), reserved bits, refused values, unmapped and unaligned addresses, refused writes to an enabled queue, a queue disabled with chains in flight and heads held whose new bases are refused until it is idle and whose old heads are never used, the enable and a ``Q_SIZE`` write of a disabled idle queue with a doorbell for it raised 0 to 29 core cycles after ``reg_req`` rises (every one must be taken), counters cleared by writes
      - R17
      -
    * - ``reset_core``

@@ -1308,6 +1308,54 @@
     end
   endtask
 
+  // DOORBELLS DURING SETUP
+  // A doorbell for a disabled, idle queue has no effect, so it must not make that queue's enable or Q_SIZE write
+  // fail. The doorbell is raised k core cycles after reg_req rises and taken in the next cycle.
+  task automatic write_with_doorbell(bit [11:0] address, bit [31:0] data, int q, bit [15:0] index, int k,
+                                     inout string refused);
+    bit [31:0] rdata;
+    bit error;
+    bit done;
+    fork
+      begin
+        reg_access(1, address, data, rdata, error, done);
+        if (done && error)
+          refused = {refused, $sformatf(" %0d", k)};
+      end
+      begin
+        @(posedge reg_req);
+        repeat (k) @(posedge clk_core);
+        ring(q, index);
+      end
+    join
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+  endtask
+
+  task automatic setup_doorbells();
+    int q;
+    string enable_refused;
+    string size_refused;
+    q = 12;
+    enable_refused = "";
+    size_refused = "";
+    guest::place(q, 16, 0);
+    program_queue(q, 0);
+    for (int k = 0; k < 30; k++) begin
+      write_with_doorbell(REG_Q_CONTROL, 1, q, vtx_model::queues[q].avail_index, k, enable_refused);
+      if (vtx_model::queues[q].enabled)
+        write_reg(REG_Q_CONTROL, 0);
+      wait_cycles(50);
+      write_with_doorbell(REG_Q_SIZE, 16, q, 16'(bench::random_word()), k, size_refused);
+    end
+    if (enable_refused != "")
+      bench::fail($sformatf("enable of the disabled idle queue %0d refused with a doorbell k cycles after reg_req, k =%s", q,
+                            enable_refused));
+    if (size_refused != "")
+      bench::fail($sformatf("Q_SIZE write of the disabled idle queue %0d refused with a doorbell k cycles after reg_req, k =%s",
+                            q, size_refused));
+  endtask
+
   // REGISTERS
   task automatic test_regs();
     bit [11:0] unmapped[$];
@@ -1431,6 +1479,8 @@
     short_frames(5, 6);
     ring_published(5);
     wait_done();
+
+    setup_doorbells();
 
     // accesses back to back and with gaps
     for (int i = 0; i < 12; i++) begin
