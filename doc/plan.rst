@@ -308,7 +308,18 @@ Two lanes, which the requirements accept, fall below the port rate and are not u
 
 When the last row of a frame is partial, a lane can offer more words than the merge can send. The reachable rate for frames of L bytes is then ``min(LANES x L / (N + 1), L / ceil(L / 64))``, which is the ideal that the ``merge`` figure is compared with.
 
-The walk must also keep up. The host model answers a read after 64 to 256 cycles, about 160 on average if spread evenly. A context holds a single-descriptor chain for about one read latency plus a few cycles to request the frame and issue its reads, so eight contexts finish a chain about every 20 cycles, or about 51 bytes a cycle for 1,024-byte frames. Each further descriptor of a chain costs another read latency, because the walk reads one descriptor a read. If every read took 256 cycles, eight contexts would give one chain every 32 cycles, or 32 bytes a cycle, so the ``workload`` result depends on the host's latency spread as well as on ``LANES``. These are estimates until the ``workload`` run measures them.
+The ``workload`` figure assumes this host and stream behaviour:
+
+- a read is answered 64 to 256 cycles after its AR handshake, spread evenly,
+- beats of different read IDs interleave at random, one beat a cycle,
+- a write response comes 64 to 256 cycles after the write,
+- ``tx_axis_tready`` is always high.
+
+The walk must also keep up. A context holds a single-descriptor chain for about one read latency (about 160 cycles on average) plus a few cycles to request the frame and issue its reads, so eight contexts finish a chain about every 20 cycles, or about 51 bytes a cycle for 1,024-byte frames. Each further descriptor of a chain costs another read latency, because the walk reads one descriptor a read. If every read took 256 cycles, eight contexts would give one chain every 32 cycles, or 32 bytes a cycle, so the result depends on the host's latency spread as well as on ``LANES``.
+
+A context that waits for room in a full lane is lost to the walk for that time, so the rate needs the heads of every lane's queues in turn. The avail scheduler serves the queues round-robin and keeps its place while the walk has no free context, and a frame request that its lane cannot grant is withdrawn, so a full lane holds back only its own queues. When a few queues a lane keep their rings full, consecutive frames belong to different queues and every completion is a batch of its own, so the commit unit must post a batch a frame with responses after up to 256 cycles (see Commit and dirty logging).
+
+A host that returns each burst whole, oldest first, gets less, and the figure does not cover it. A lane takes a full beat every second cycle, and the shared skid holds every lane behind a beat for a busy lane, so back-to-back bursts of one lane pass at about 32 bytes a cycle, below the port rate.
 
 Size
 ----
