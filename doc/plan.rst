@@ -306,14 +306,12 @@ A lane sends N rows of a frame in N + 1 cycles, so it gives 16 x N / (N + 1) byt
 
 Two lanes, which the requirements accept, fall below the port rate and are not used. A queue always uses lane ``q mod LANES``, so a single queue of 1,024-byte frames is held to 15.75 bytes a cycle, and the port rate needs traffic spread over at least three lanes' queues.
 
+The ``workload`` figure is the lower of two rates, both measured with ``tx_axis_tready`` always high, ``CONTROL.mrrs`` at its reset value and one 1,036-byte descriptor a chain in a 64-byte aligned buffer. The host returns read data 64 to 256 cycles after the AR handshake, drawn uniformly for each burst, and interleaves the beats of different IDs at random, in order within an ID. The two phases differ in the guest and in the write responses:
+
+- All 256 queues get two chains each, rung back to back. A write response comes 1 to 40 cycles after the last beat of its write. The rate is taken from the eighth to the seventh eighth of the frames.
+- Four queues a lane (4 x ``LANES`` queues) have rings of 256 that the guest keeps full. As soon as a used index frees slots, the guest publishes new chains there and rings with the new avail index, and doorbells are at least four cycles apart. A write response comes 64 to 256 cycles after the last beat of its write. The rate is taken over 30,000 cycles after 6,000 cycles of warm-up.
+
 When the last row of a frame is partial, a lane can offer more words than the merge can send. The reachable rate for frames of L bytes is then ``min(LANES x L / (N + 1), L / ceil(L / 64))``, which is the ideal that the ``merge`` figure is compared with.
-
-The ``workload`` figure assumes this host and stream behaviour:
-
-- a read is answered 64 to 256 cycles after its AR handshake, spread evenly,
-- beats of different read IDs interleave at random, one beat a cycle,
-- a write response comes 64 to 256 cycles after the write,
-- ``tx_axis_tready`` is always high.
 
 The walk must also keep up. A context holds a single-descriptor chain for about one read latency (about 160 cycles on average) plus a few cycles to request the frame and issue its reads, so eight contexts finish a chain about every 20 cycles, or about 51 bytes a cycle for 1,024-byte frames. Each further descriptor of a chain costs another read latency, because the walk reads one descriptor a read. If every read took 256 cycles, eight contexts would give one chain every 32 cycles, or 32 bytes a cycle, so the result depends on the host's latency spread as well as on ``LANES``.
 
