@@ -49,6 +49,7 @@ Avail fetch
 - Word 0 holds the descriptor table base in bits 47:0 and ``last_avail`` in bits 63:48. Word 1 holds the avail ring base in bits 47:0 and the doorbell index D in bits 63:48. Word 3 holds the ring size's log2 in bits 3:0.
 - It hands heads to the walk on ``head_*``: queue, descriptor index, ``head_desc_addr`` (table base + 16 x index), table base and size log2. ``head_*`` comes from a register.
 - ``db_ready`` is the inverse of the doorbell port register's valid, so the register takes a doorbell only while empty and the cycle after every doorbell issue has none.
+- Two 4-bit counters hold doorbells back (``doorbell_hold``): ``busy_run`` counts cycles in a row with an issue or a word write and ``service_wait`` cycles in which the scheduler's candidate waited. While either reads 15, doorbells wait and the scheduler may issue past a waiting doorbell. ``busy_run`` clears in a cycle that leaves words 0 and 1 free, which the register port can then take, and ``service_wait`` when the scheduler issues or has no candidate.
 - It issues avail reads on ``av_ar_*`` with tags 0 to 7 (one queue a tag, so at most eight queues fetch at once), one beat each at a 64-byte aligned address, and takes their beats on ``av_r_valid``.
 
 Every operation, a doorbell or a queue chosen by the service scheduler, runs through one pipeline:
@@ -59,7 +60,7 @@ Every operation, a doorbell or a queue chosen by the service scheduler, runs thr
    * - Stage
      - Work
    * - issue
-     - words 0, 1 and 3 and the prefetch row are addressed. A doorbell takes the ports ahead of any write and waits only for a fill (see below). The scheduler issues with no doorbell, write or fill waiting, no operation in the decide stage and none of its own in the read stage.
+     - words 0, 1 and 3 and the prefetch row are addressed. A doorbell takes the ports ahead of any write and waits only for a fill (see below) or a hold. The scheduler issues with no doorbell, write or fill waiting, no operation in the decide stage and none of its own in the read stage.
    * - read
      - macro read. The held count is sampled, and the newest ``last_avail``, D and held count of the same queue are taken from the decide and retire stages and the deferred write.
    * - decide
