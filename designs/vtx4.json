@@ -78,7 +78,7 @@
       "+test=dirty",
       "+test=regs",
       "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_reg +seed=3",
       "+test=reset_both"
     ]
   },

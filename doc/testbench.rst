@@ -100,7 +100,7 @@ Runs
      - R1, R2, R3, R4
      -
    * - ``reset_reg``
-     - 20 ns register resets in each phase of the handshake and during a write, with traffic running; global registers and core state kept
+     - 20 ns register resets in each phase of the handshake and during a write, with traffic running; global registers and core state kept; then, while two queues a lane send short frames (reads after 16 to 48 cycles, write responses after 4 to 24), four sweeps of ``Q_USED_INDEX`` writes to a queue that was never enabled and four of ``Q_SIZE`` writes (1 and 2 in turn) to a disabled queue, each write cut by a 20 ns register reset at an offset that steps down through the access by 120 to 220 ps; after each sweep ``Q_USED_INDEX`` must equal ``Q_SHADOW_INDEX``, and two chains from an odd used index must complete at the ``Q_SIZE`` read back. Seed 3, since a half-done write needs a cut that meets the commit unit on one of the two memories, which about half the seeds give in four sweeps
      - R2, R3
      -
    * - ``reset_both``
@@ -108,7 +108,7 @@ Runs
      - R2, R3
      -
 
-Every run prints ``FIGURE cycles`` and a line with the frames, completions, drops, error responses and dirty pages that it checked. The runs take ``+seed=N`` (default 1), ``+timeout_ns=N``, and ``workload`` takes ``+chains=N``. ``reset_core`` can be given ``+verilator+rand+reset+2`` for a random start state.
+Every run prints ``FIGURE cycles`` and a line with the frames, completions, drops, error responses and dirty pages that it checked. The runs take ``+seed=N`` (default 1, and 3 for ``reset_reg``), ``+timeout_ns=N``, and ``workload`` takes ``+chains=N``. ``reset_core`` can be given ``+verilator+rand+reset+2`` for a random start state.
 
 Byte counter
 ------------

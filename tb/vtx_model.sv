@@ -721,7 +721,7 @@ package vtx_model;
           offset = address - queue.used_base;
           if (address < queue.used_base || offset < 2 || offset >= 4 + 8 * queue.size) begin
             bench::fail($sformatf("queue %0d: write to 0x%012h, outside its used ring", q, address));
-            continue;
+            return;
           end
           if (dirty_enable && !page_marked_cycle.exists(address >> 12)) begin
             page_marked_cycle[address >> 12] = cycle;
@@ -741,7 +741,7 @@ package vtx_model;
           offset = address - queue.shadow_base;
           if (address < queue.shadow_base || offset >= 16 * queue.size) begin
             bench::fail($sformatf("queue %0d: write to 0x%012h, outside its shadow ring", q, address));
-            continue;
+            return;
           end
           shadow_byte(q, offset / 16, offset % 16, data[8 * i +: 8], cycle);
         end
@@ -842,6 +842,12 @@ package vtx_model;
       drops_expected = 0;
       frames_on_stream = 0;
       forget_beats();
+    endfunction
+
+    // Ring size of a disabled queue as read back after a write that a register reset cut.
+    static function void learn_size(int q, int unsigned size);
+      if (!queues[q].enabled)
+        queues[q].size = size;
     endfunction
 
     static function void learn_indices(int q, bit [15:0] last_avail, bit [15:0] used_index);

@@ -414,7 +414,7 @@ module vtx_tb;
   // QUEUE SETUP
   // Every per-queue register is written. The indices stay where the block holds them, which the model knows
   // after a run of the queue, and which are zero after the first reset.
-  task automatic program_queue(int q, bit enable = 1);
+  task automatic program_queue(int q, bit enable = 1, bit write_size = 1);
     guest_queue guest;
     bit [15:0] first;
     bit [11:0] addresses[$];
@@ -431,7 +431,7 @@ module vtx_tb;
                guest.avail_base[47:32], guest.used_base[31:0], guest.used_base[47:32], guest.shadow_base[31:0],
                guest.shadow_base[47:32], first, first, first, 1};
     write_reg(REG_QUEUE_SELECT, q);
-    for (int i = 0; i < addresses.size() - (enable ? 0 : 1); i++)
+    for (int i = write_size ? 0 : 1; i < addresses.size() - (enable ? 0 : 1); i++)
       write_queue_reg(addresses[i], values[i]);
   endtask
 

@@ -1749,6 +1749,149 @@
                      done, error, value));
   endtask
 
+  // REGISTER RESET IN A TWO-PART WRITE
+  // A Q_USED_INDEX write sets the queue context and the shadow state, and so does a Q_SIZE write. A register
+  // reset during the access may cut it, but both parts must then take the new value or neither. Two queues a
+  // lane send short frames meanwhile, so that the commit unit keeps the shadow state and context word 2 busy.
+  bit commit_traffic = 0;
+  localparam int CUT_SWEEPS = 4;
+
+  task automatic keep_commit_busy(int first, int count);
+    while (commit_traffic) begin
+      for (int q = first; q < first + count; q++)
+        if (model::queue_done(q)) begin
+          short_frames(q, 8);
+          ring_published(q);
+        end
+      wait_cycles(8);
+    end
+  endtask
+
+  task automatic wait_queue_done(int q);
+    int waited;
+    while (doorbells.size() > 0)
+      @(posedge clk_core);
+    waited = 0;
+    while (!model::queue_done(q) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!model::queue_done(q))
+      bench::fail($sformatf("queue %0d did not finish in 20,000 cycles:%s", q, model::pending_summary()));
+  endtask
+
+  // The write is raised, and rst_reg_n falls for 20 ns at the given time after reg_req rises.
+  task automatic cut_write(bit [11:0] address, bit [31:0] data, real offset_ns, output bit done);
+    bit [31:0] rdata;
+    bit error;
+    fork
+      reg_access(1, address, data, rdata, error, done);
+      begin
+        @(posedge reg_req);
+        #(offset_ns);
+        rst_reg_n = 1'b0;
+        #(20.0);
+        rst_reg_n = 1'b1;
+      end
+    join
+    repeat (2) @(posedge clk_reg);
+  endtask
+
+  task automatic cut_two_part_writes();
+    int first;
+    int count;
+    int t;
+    bit [31:0] used;
+    bit [31:0] shadow;
+    bit [31:0] size;
+    real length_ns;
+    int cuts;
+    bit done;
+    vtx_model::queue_model queue;
+    first = 20;
+    count = 2 * vtx_model::lanes;
+    read_latency_min = 16;
+    read_latency_max = 48;
+    write_delay_min = 4;
+    write_delay_max = 24;
+    for (int q = first; q < first + count; q++) begin
+      guest::place(q, 16, 0);
+      program_queue(q);
+    end
+    commit_traffic = 1;
+    fork
+      keep_commit_busy(first, count);
+    join_none
+
+    // Each sweep cuts the write at offsets that step down through the access, by 120 to 220 ps, with a new value
+    // each time. A cut before either part has landed changes nothing, so a half-done write left by one cut stays
+    // in view until the end of its sweep, where both parts are compared.
+
+    // Q_USED_INDEX of a queue that was never enabled
+    t = 30;
+    select_queue(t);
+    write_queue_reg(REG_Q_SIZE, 64);
+    write_reg(REG_Q_USED_INDEX, 16'(bench::random_word()));
+    length_ns = answer_acknowledge_ns - answer_request_ns;
+    cuts = 0;
+    for (int sweep = 0; sweep < CUT_SWEEPS; sweep++) begin
+      for (real offset = length_ns; offset > 0.0; offset -= bench::random_range(120, 220) / 1000.0) begin
+        cut_write(REG_Q_USED_INDEX, 16'(bench::random_word()), offset, done);
+        cuts++;
+      end
+      read_after_reset(REG_Q_USED_INDEX, used);
+      read_after_reset(REG_Q_SHADOW_INDEX, shadow);
+      if (used[15:0] != shadow[15:0]) begin
+        bench::fail($sformatf("Q_USED_INDEX writes cut by register resets, sweep %0d: Q_USED_INDEX reads %0d, Q_SHADOW_INDEX %0d",
+                              sweep, used[15:0], shadow[15:0]));
+        write_reg(REG_Q_USED_INDEX, used);
+      end
+    end
+    bench::note($sformatf("%0d Q_USED_INDEX writes cut over %0.1f ns", cuts, length_ns));
+
+    // Q_SIZE of a disabled queue, alternately 1 and 2. After each sweep the queue sends two chains from an odd
+    // used index at the size read back, so that a shadow ring of the other size puts the first packed
+    // descriptor in another slot.
+    t = 31;
+    model::learn_indices(t, 1, 1);
+    guest::place(t, 2, 0);
+    program_queue(t, 0);
+    cuts = 0;
+    for (int sweep = 0; sweep < CUT_SWEEPS; sweep++) begin
+      int failures;
+      failures = fail_count;
+      for (real offset = length_ns; offset > 0.0; offset -= bench::random_range(120, 220) / 1000.0) begin
+        cut_write(REG_Q_SIZE, cuts % 2 ? 2 : 1, offset, done);
+        cuts++;
+      end
+      read_after_reset(REG_Q_SIZE, size);
+      model::learn_size(t, size);
+      guests[t].size = size;
+      guests[t].next_desc = 0;
+      queue = vtx_model::queues[t];
+      write_queue_reg(REG_Q_USED_INDEX, queue.active ? 16'(queue.start_index + queue.chains.size()) : queue.used_index);
+      write_queue_reg(REG_Q_CONTROL, 1);
+      for (int sent = 0; sent < 2; sent += size) begin
+        short_frames(t, size);
+        ring_published(t);
+        wait_queue_done(t);
+      end
+      write_reg(REG_Q_CONTROL, 0);
+      if (fail_count > failures) begin
+        bench::fail($sformatf("Q_SIZE writes cut by register resets, sweep %0d: Q_SIZE reads %0d, and the completions that followed did not match that size",
+                              sweep, size));
+        break;
+      end
+    end
+    bench::note($sformatf("%0d Q_SIZE writes cut", cuts));
+    commit_traffic = 0;
+    wait_done();
+    read_latency_min = 64;
+    read_latency_max = 256;
+    write_delay_min = 1;
+    write_delay_max = 40;
+  endtask
+
   task automatic test_reset_reg();
     enable_dirty_log();
     write_reg(REG_CONTROL, 4);
@@ -1779,6 +1922,8 @@
     expect_reg(REG_QUEUE_SELECT, 3);
     expect_reg(REG_DIRTY_BASE_HI, 32'h0000_7F00);
     tready_mode = 0;
+
+    cut_two_part_writes();
   endtask
 
   task automatic test_reset_both();
