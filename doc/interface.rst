@@ -155,7 +155,7 @@ Doorbells and queue processing
 A doorbell is taken when ``db_valid`` and ``db_ready`` are both high, and it is never lost once taken. ``db_ready`` is high exactly when the doorbell input register is empty. A doorbell taken in cycle n normally leaves the register in cycle n + 1, so ``db_ready`` is low in cycle n + 1 and high again in cycle n + 2, and doorbells are taken at most one every two cycles. The doorbell stays longer in the register, with ``db_ready`` low, in two cases:
 
 - for one more cycle each time a heads beat of an avail read arrives while the previous heads beat still waits to be written into the prefetch memory, which can happen only while avail read beats (IDs 0x00 to 0x07) arrive in three or more consecutive cycles;
-- after 15 cycles in a row in each of which a doorbell or a queue was served or a queue-context word was written, until a cycle with none of these (which leaves the register port a cycle), and after queues with held heads or work to fetch have waited 15 cycles in a row for the service scheduler, until it serves one. Only a run of doorbells with effect, about one every two or three cycles, keeps the block that busy.
+- after 15 cycles in a row in each of which a doorbell or a queue was served or a queue-context word was written, until a cycle with none of these (which leaves the register port a cycle), and after queues with held heads or work to fetch have waited 15 cycles in a row for the service scheduler, until it serves one. Only a run of doorbells with effect, about one every two or three cycles, keeps the block that busy, and such a hold lasts at most four cycles besides the waits of the first case.
 
 Each queue keeps a doorbell index D (``Q_AVAIL_INDEX``) and the index of the next avail slot to consume, ``last_avail`` (``Q_LAST_AVAIL``). A doorbell with index X for an enabled queue sets D to X only when ``(X - D) mod 65536`` lies between 1 and the ring size. Any other doorbell, and every doorbell for a disabled queue, is taken and has no effect on D. Doorbells for one queue are applied in the order taken. The block sends the chains of ring slots ``last_avail`` up to D - 1, in slot order.
 
