@@ -140,14 +140,16 @@ Both resets assert asynchronously and are released through a synchronizer in eac
      - the contents of every SRAM (queue context, shadow state, window, staging)
    * - ``rst_reg_n``
      - 20 ns
-     - the register port and both ends of the register handshake
-     - all core state and the global registers
+     - the register port and its end of the register handshake
+     - all core state, the global registers and an access that has already crossed to the core
 
-20 ns is five ``clk_reg`` periods. It covers the register domain's synchronizer (three ``clk_reg`` periods) with a period to spare each side, the core domain's synchronizer, and at least one clock edge for every synchronous reset.
+20 ns is five ``clk_reg`` periods. The register side must see every core reset before it ends, which takes up to two ``clk_core`` cycles and three ``clk_reg`` periods (13.4 ns). The rest is margin, and covers the register domain's synchronizer and at least one clock edge for every synchronous reset.
 
 ``rst_core_n`` is a device reset. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it, because neither AXI4 nor the stream can abort a transfer in flight (W carries no ID, a read ID is reused, a cut frame has no ``tlast``). After a core reset every queue is disabled, and software must program each queue again before it enables it, because indices and bases in SRAM are not reset. Dirty marks still held in the coalescing table are lost, so the hypervisor must treat every page of each used ring as dirty.
 
-While the core domain is in reset, and until the register side has seen the core's reset end (up to three ``clk_reg`` cycles after ``rst_core_n`` rises), a register request is answered at once with ``reg_err`` high and ``reg_rdata`` zero, and nothing is forwarded. A register access in flight when either reset asserts may or may not take effect in the core (the order is free), and its acknowledge is lost if ``rst_reg_n`` asserted. A request raised in the first cycle after a reset ends is held by the requester until the synchronized reset releases and is then served.
+The register side learns of a core reset through the register handshake, so it sees the reset begin up to four ``clk_reg`` cycles after ``rst_core_n`` falls and end up to four cycles after it rises. While it sees the core in reset, a register request is answered at once with ``reg_err`` high and ``reg_rdata`` zero, and nothing is forwarded. A request that is waiting for the core when the register side sees the reset is answered in the same way.
+
+A register access in flight when either reset asserts may or may not take effect in the core (the order is free). After ``rst_reg_n`` alone, a write has taken effect whole or not at all, so a write of ``Q_USED_INDEX`` has set both ``Q_USED_INDEX`` and ``Q_SHADOW_INDEX`` or neither. The acknowledge of an access in flight is lost if ``rst_reg_n`` asserted, and the next request is served once the core has finished that access. A request raised in the first cycle after a reset ends is held by the requester until the synchronized reset releases and is then served.
 
 Doorbells and queue processing
 ------------------------------

@@ -99,8 +99,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
-reason = "the register handshake toggles, each into a two-flop synchronizer"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle", "u_regs.core_alive"]
+reason = "the register handshake toggles and the core end's ready flag, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
