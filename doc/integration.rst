@@ -81,7 +81,7 @@ Clocks, resets and budgets
 
 The two clocks are asynchronous. Every crossing is bounded to one core period (714 ps) without clock latency, and has no hold relation.
 
-``rst_core_n`` and ``rst_reg_n`` are active low, assert asynchronously and are released through synchronizers in each domain. Each must stay low for at least 20 ns, with both clocks running (Plan, Resets). ``rst_core_n`` is a device reset, so the host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. The path from each reset port to its synchronizers is bounded to 714 ps, and the top must keep that bound from its own reset source.
+``rst_core_n`` and ``rst_reg_n`` are active low, assert asynchronously and are each released through synchronizers in its own domain. Each must stay low for at least 20 ns, with both clocks running (Plan, Resets). ``rst_core_n`` is a device reset, so the host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. The path from each reset port to its synchronizers is bounded to 714 ps, and the top must keep that bound from its own reset source.
 
 Every port budget counts from the mean clock arrival at the block's registers (Plan, Pipeline budgets). The budgets are as follows.
 

@@ -29,12 +29,12 @@ Clocks and modes
 
 The two clocks are asynchronous to each other. Everything runs on ``clk_core`` except the register port and its end of the register handshake, which run on ``clk_reg``. Register accesses cross to the core by a toggle handshake through two-flop synchronizers (``vtx_sync``), with the request and answer words held stable until the toggle has been seen. Setup must be met at SS (0.63 V, 100 C) and hold at both SS and FF, with the uncertainties of the sign-off limits and 5% OCV.
 
-Both clock ports are driven in ``shift``. There are 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``clk_reg``. Each chain stays in one clock domain, so no lockup latch is needed. ASAP7 has no scan flop with an asynchronous reset, so no flop outside the five reset synchronizers has one, and the synchronizer flops stay out of the chains. While ``scan_mode`` is high the synchronized resets are held inactive, so the shift clock reaches every flop unhindered. The scan ports are present in the RTL with ``scan_out`` tied low. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. ``scan_en`` is driven through a buffer tree to the SE pins of every scan flop and clock gate. In ``shift`` it is timed as an input of both clocks with the 2.5 ns port budget, so that the tree and the turn between shift and capture are checked, while ``scan_mode`` is held at 1.
+Both clock ports are driven in ``shift``. There are 16 scan chains. Chains 0 to 14 shift on ``clk_core`` and chain 15 on ``clk_reg``. Each chain stays in one clock domain, so no lockup latch is needed. ASAP7 has no scan flop with an asynchronous reset, so no flop outside the three reset synchronizers has one, and the synchronizer flops stay out of the chains. While ``scan_mode`` is high the synchronized resets are held inactive, so the shift clock reaches every flop unhindered. The scan ports are present in the RTL with ``scan_out`` tied low. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after the first global placement. ``scan_en`` is driven through a buffer tree to the SE pins of every scan flop and clock gate. In ``shift`` it is timed as an input of both clocks with the 2.5 ns port budget, so that the tree and the turn between shift and capture are checked, while ``scan_mode`` is held at 1.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. Each is synchronized into both domains, and ``rst_core_n`` has a second synchronizer on ``clk_core`` that drives only the port gates, so there are five (``u_core_reset_sync``, ``u_port_reset_sync``, ``u_core_reset_sync_reg``, ``u_reg_reset_sync``, ``u_reg_reset_sync_core``). Each is two flops with asynchronous assertion and release after two edges of its clock, except the port copy, which has three. The two copies on ``clk_core`` may resolve the same release a cycle apart, and the third flop keeps a port gate from opening before the units behind it leave reset. The synchronous reset of every unit is taken from them.
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is synchronized in its own domain alone, and ``rst_core_n`` has a second synchronizer on ``clk_core`` that drives only the port gates, so there are three (``u_core_reset_sync``, ``u_port_reset_sync``, ``u_reg_reset_sync``). Each is two flops with asynchronous assertion and release after two edges of its clock, except the port copy, which has three. The two copies on ``clk_core`` may resolve the same release a cycle apart, and the third flop keeps a port gate from opening before the units behind it leave reset. The synchronous reset of every unit is taken from them. A synchronized reset falls without a clock, so flops of its own domain may take the fall on different sides of an edge. They are all reset at the next edge, but flops of the other domain are not, so no reset reaches the other domain directly.
 
 .. list-table::
    :header-rows: 1
@@ -44,33 +44,42 @@ Resets
      - Register domain
    * - ``rst_core_n`` alone
      - every pipeline, the queue enables and error flags, held heads, counters, global registers and coalesced dirty marks are cleared, and SRAM contents are kept
-     - the register handshake is cleared, and requests are answered at once with ``reg_err`` and not forwarded
+     - the register side sees the reset through the handshake, clears its end, and answers requests at once with ``reg_err`` without forwarding them
    * - ``rst_reg_n`` alone
-     - its end of the register handshake is cleared, and traffic and queue state carry on
-     - the register port and the handshake are cleared, and an acknowledge in progress is lost
+     - nothing is reset, an access that has crossed runs to its end, and traffic and queue state carry on
+     - the register port is cleared but keeps its request toggle, and an acknowledge in progress is lost
    * - both
      - as for ``rst_core_n``
      - as for ``rst_reg_n``
 
-Either reset clears both ends of the toggle handshake. If one end alone were cleared, the core could repeat the last access or run one that nobody issued, and the register side could see a false acknowledge. A core reset is a device reset, because neither AXI4 nor the stream can abort a transfer in flight. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. Indices, bases and shadow state live in SRAM, which no reset reaches, so software programs each queue again before it enables it. The rules as seen at the ports are given in Interface, Resets.
+The core reset clears both toggles of the handshake, and the register reset neither. If one end alone were cleared, the core could repeat the last access or run one that nobody issued, and the register side could see a false acknowledge.
+
+- The core end keeps a ready flag (``core_alive``), which the core reset clears at once and which reaches the register side through its own two-flop synchronizer. While the register side sees it low, it refuses every request and holds its request toggle at 0.
+- The core end holds its acknowledge toggle while the core reset lasts and clears it when the reset ends, so the register side has seen the reset before the cleared toggle can look like an answer.
+- The flag rises again only once the cleared request toggle has reached the core end, so no request from before the reset is taken.
+- After a register reset, an access that has crossed runs to its end in the core, so a write takes effect whole. The register side sends its next request only once that access's acknowledge toggle has arrived.
+
+A core reset is a device reset, because neither AXI4 nor the stream can abort a transfer in flight. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. Indices, bases and shadow state live in SRAM, which no reset reaches, so software programs each queue again before it enables it. The rules as seen at the ports are given in Interface, Resets.
 
 Every ``valid`` and ``ready`` output of the core domain (``db_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``tx_axis_tvalid``) is gated after its port register by the port copy of the synchronized core reset. That reset asserts without a clock, so no port takes or offers a transfer from the first moment of a reset, even though the port register itself is only cleared at the next edge. On the register side ``reg_ack`` is likewise held low while ``rst_reg_n`` is low.
 
 The minimum low time is the same for both resets. Both clocks must run while a reset is low.
 
 - Every synchronizer asserts without a clock, and holds its reset for at least two more edges of its own clock after the input rises. Every flop with a reset clears at one edge, so the pipelines need no time beyond that. The dirty table, which no reset reaches, is written empty in 128 cycles after the release.
-- The handshake sets the length. A reset clears the register end's request toggle at the next ``clk_reg`` edge and the core end's acknowledge toggle at the next ``clk_core`` edge. The cleared toggle must reach the other end's two-flop synchronizer before that end leaves reset, so the low time must exceed one period of the clock that clears it, 4 ns for the register end.
-- We budget three ``clk_reg`` periods for the slower synchronizer and a period of margin on each side. The core synchronizer's three periods (2.1 ns) run at the same time and add nothing.
+- The handshake sets the length. The register side must see a core reset before it ends, because the core end clears its acknowledge toggle then. The ready flag falls within two ``clk_core`` cycles of ``rst_core_n`` and reaches the register side within three ``clk_reg`` periods.
+- A register reset needs only one ``clk_reg`` edge, and takes the same minimum.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Time
-   * - synchronizer on ``clk_reg`` (up to three periods), with the ``clk_core`` one inside it
+   * - ready flag cleared (two ``clk_core`` cycles)
+     - 1.4 ns
+   * - its synchronizer on ``clk_reg`` (up to three periods)
      - 12 ns
-   * - one ``clk_reg`` period of margin before and after
-     - 8 ns
+   * - margin, more than a ``clk_reg`` period
+     - 6.6 ns
    * - one edge for each synchronous reset
      - inside the above
    * - minimum low time, either reset
