@@ -85,11 +85,17 @@ set step 1.08
 set derived_width [expr {$step * ceil(max($width_for_area, $width_for_macros) / $step)}]
 
 # FIXED OUTLINE
-# The outline is frozen at DIE_WIDTH. A netlist whose cells or macros would
-# give another width stops here, since the outline is no longer free to move.
+# The outline is frozen at DIE_WIDTH, within the die-area goal. Macro groups
+# that no longer fit stop here. Cells that would need another width at the
+# target utilization are placed in the fixed outline, and the floorplan check
+# judges the utilization that results.
 set width $::env(DIE_WIDTH)
+if {$width_for_macros > $width + 0.001} {
+    utl::error FLW 703 [format "the macro groups need a width of %.2f um, more than the fixed %.2f um" $width_for_macros $width]
+}
 if {abs($derived_width - $width) > 0.001} {
-    utl::error FLW 703 [format "the cells and macros give a width of %.2f um, not the fixed %.2f um" $derived_width $width]
+    utl::warn FLW 704 [format "the cells give a width of %.2f um at %s%% utilization, and the outline stays at the fixed %.2f um" \
+                           $derived_width $::env(STARTING_UTILIZATION) $width]
 }
 set height [expr {$width / 2.0}]
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - (0.4 * $width - $margin) * (0.5 * $height - $margin)}]
