@@ -240,8 +240,8 @@ Per-queue registers act on the queue named by ``QUEUE_SELECT``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x56540002
-     - block identifier and version (0x56540001 in releases 1.0 and 1.1)
+     - 0x56540003
+     - block identifier and version (0x56540001 in releases 1.0 and 1.1, 0x56540002 in release 1.2)
    * - 0x004
      - ``CONFIG``
      - RO

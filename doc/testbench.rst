@@ -126,7 +126,7 @@ The checks found no fault in the design. With the model one byte off, every run 
    * - Run
      - ``BYTE_COUNT`` checks
    * - every run
-     - ``ID`` reads 0x56540002 at the start, and ``BYTE_COUNT`` is read next to ``FRAME_COUNT`` once the traffic has ended
+     - ``ID`` reads 0x56540003 at the start, and ``BYTE_COUNT`` is read next to ``FRAME_COUNT`` once the traffic has ended
    * - ``workload``
      - the end-of-run read against the bytes of every accepted beat (540,672 at seed 1), exactly
    * - ``merge``

@@ -27,7 +27,7 @@ package vtx_tb_pkg;
   localparam logic [11:0] REG_Q_USED_INDEX    = 12'h0B0;
   localparam logic [11:0] REG_Q_SHADOW_INDEX  = 12'h0B4;
 
-  localparam logic [31:0] ID_VALUE = 32'h5654_0002;
+  localparam logic [31:0] ID_VALUE = 32'h5654_0003;
 
   // DESCRIPTOR AND HEADER FORMATS
   localparam int DESC_NEXT     = 1;
