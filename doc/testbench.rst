@@ -43,7 +43,7 @@ Models and checks
 - At the end of every run the bench waits until every expected frame and completion has been seen, then compares the rings in memory, ``DROP_COUNT``, ``ERROR_COUNT`` and ``FRAME_COUNT``, and the per-queue registers of up to eight queues, and flushes and compares the bitmap when logging is on.
 - After that the block has nothing left to read, write or send, so ``m_axi_arvalid``, ``m_axi_awvalid`` and ``tx_axis_tvalid`` must stay low for 2,000 cycles.
 - A core reset leaves every queue disabled and no dirty mark held, so from the reset until the next request that enables a queue, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``tx_axis_tvalid`` must stay low. This covers every run, including the reset at its start.
-- Design assertions run with every test. Commit retirement asserts that its head and tail pointers, and its last opened slot whenever a write is marked sent, name one of its six batch slots. The sign-off command's design check refuses a bench that reaches inside the design, so this assertion stands in the RTL, as the lane's does. Letting the tail reach 6 in a local copy made it fail at 2,536 ns of the ``order`` run, 1.1 us before the port checks saw a wrong used index.
+- Design assertions run with every test. Commit retirement asserts that its head and tail pointers, and its last opened slot whenever a write is marked sent, name one of its twelve batch slots. The sign-off command's design check refuses a bench that reaches inside the design, so this assertion stands in the RTL, as the lane's does. With six slots, letting the tail reach 6 in a local copy made it fail at 2,536 ns of the ``order`` run, 1.1 us before the port checks saw a wrong used index.
 - A read of ``Q_SHADOW_INDEX`` of an idle queue must give its last completion count exactly. A read of a busy queue must lie between the completions posted before the request was raised and the chains handed out when it is answered.
 
 A watchdog ends a run with ``BENCH FAIL`` after 200 us (600 us for ``workload``), and a run stops after 20 failures.
@@ -80,7 +80,7 @@ Runs
      - R6, R15
      -
    * - ``stale``
-     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues, so the fill register is full and a beat is dropped and fetched again) while a queue is programmed and two are read back; then doorbells without effect (each with its queue's own D): one every second cycle for an idle queue while queue 62's eight chains must be sent within 10,000 cycles, one every cycle for queues 62 and 64 while their eight chains each must be sent, and one every cycle for an idle queue while 20 reads of another queue's ``Q_AVAIL_INDEX`` and ``Q_LAST_AVAIL`` must be answered
+     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues while the fill register is full, so the doorbell waits for the fill) while a queue is programmed and two are read back; then doorbells without effect (each with its queue's own D): one every second cycle for an idle queue while queue 62's eight chains must be sent within 10,000 cycles, one every cycle for queues 62 and 64 while their eight chains each must be sent, and one every cycle for an idle queue while 20 reads of another queue's ``Q_AVAIL_INDEX`` and ``Q_LAST_AVAIL`` must be answered
      - R5, R8, R20
      -
    * - ``order``
@@ -215,7 +215,7 @@ A second draw (``--seed 2``) is harder. We added these checks and stimuli for it
 
 Four survivors were left after that with no reason beyond a missing test. We read the RTL around each only to find which behaviour at the ports its class of fault changes, and added these checks and stimuli:
 
-- Index pages. The commit unit's index table holds up to four queues whose used-index writes are in flight, and each entry marks the page of its own index write. A single ring 4 bytes below a page only ever used the first entry. The ``dirty`` run now completes eight such rings together, so several entries are busy at once and each index page is marked by its index write alone, and compares the exact bitmap after each of three flushes. With the mark of one entry lost, the flush ends without the mark of that queue's index page.
+- Index pages. The commit unit's index table holds up to eight queues whose used-index writes are in flight, and each entry marks the page of its own index write. A single ring 4 bytes below a page only ever used the first entry. The ``dirty`` run now completes eight such rings together, so several entries are busy at once and each index page is marked by its index write alone, and compares the exact bitmap after each of three flushes. With the mark of one entry lost, the flush ends without the mark of that queue's index page.
 - Shadow-state registers under load. ``Q_SHADOW_INDEX`` reads and the shadow writes of ``Q_SIZE`` and ``Q_USED_INDEX`` share a memory with the commit pipeline, which has priority. The ``order`` run now reads and writes them, one access after another, while twelve queues started 4,096 indices apart complete 288 chains, and checks each read against the model (see Models and checks). With the register access allowed in a cycle of the pipeline's own access, reads return another queue's count and writes to the spare queue are lost.
 - Quiet after a core reset. A write address that waits for ``awready`` when the core reset asserts must not be offered again afterwards. The bench now fails any request or stream word between a core reset and the next enable, and the ``reset_core`` run resets the core in each phase of a write and then takes every request at once. A write address register left out of the reset is caught at the first cycle after the port gates open.
 - Bitmap reads under back-pressure. The eight flushed words of the new ``dirty`` step wait for their reads at 25% ``arready``. This did not show the fault in the write-back slot's read-request state, and the table below gives the reason that none can.
@@ -311,7 +311,7 @@ The first proofs of the two survivors, on the plain miter, gave no answer:
 
 The equivalence checker's sequential mode (``tools/mutant_proof.sh`` holds the job) gave no answer either, after 735 s of a 900 s budget on the avail mutant and 1,199 s of 1,800 s on the dirty logger's, because the registers of the two designs do not pair one to one. The mutated register holds another value than the original for many cycles without reaching an output, so a proof needs the invariant that hides the difference. We therefore wrote those invariants down and proved them together with the outputs. Every invariant is an assertion, and none is assumed.
 
-- Avail (``tests/mutants/prove_merged.sh``, invariants in ``avail_pending_after_fetch.sv``). Every signal that has the same name on both sides is merged into one, and each merge carries an assertion that the mutant's own value agrees, 6,053 in all. The script fails when an output port or an SRAM pin is not among them. The pending flags stay apart, with the invariant that a queue's two flags differ only while its held count reads 14 (fetch in flight) and the mutant's is set, and the same rule for the retire stage's flag. PDR proves every assertion from a start of zeros with the reset and every input free, in about 30 s.
+- Avail (``tests/mutants/prove_merged.sh``, invariants in ``avail_pending_after_fetch.sv``). Every signal that has the same name on both sides is merged into one, and each merge carries an assertion that the mutant's own value agrees, 6,061 in all. The script fails when an output port or an SRAM pin is not among them. The pending flags stay apart, with the invariant that a queue's two flags differ only while its held count reads 14 (fetch in flight) and the mutant's is set, and the same rule for the retire stage's flag. PDR proves every assertion from a start of zeros with the reset and every input free, in about 30 s.
 - Dirty logger (``tests/mutants/prove_invariants.sh``, invariants in ``dirty_read_request_exit.svh``). The two copies hold the same state except that the mutant's slot 1 may already wait for its data while its read address is offered, and the read arbiter and the count of reads in flight keep that safe. The logger also never offers a fifth read. k-induction at depth 1 proves the miter and the invariants in about 30 s, inside the environment that passes read data to the logger only while one of its reads has passed the address handshake.
 - Read path (``tests/mutants/prove_environment.sh vtx_rdpath_dirty_reads.sv``). The read path, as wired in ``vtx``, gives the dirty logger that environment, with a host that answers ID 0x20 only while such a read is outstanding, as AXI4 requires. PDR proves it in about 10 s. It assumes that the logger offers no fifth read, which the logger's own proof asserts. The two proofs are joined by that argument and not by one proof of the whole.
 
