@@ -389,4 +389,4 @@ Trial synthesis of each unit on its own (714 ps, slow corner, registers kept), b
      - 3,992
      - 690
 
-Both meet 714 ps by the synthesis estimate of the layout, with 4 ps and 3 ps to spare. Timing through the macros rests on their typical-only views, so these slacks are estimates.
+Both meet 714 ps by the synthesis estimate of the layout, with 4 ps and 3 ps to spare. Timing through the macros rests on their typical-only views, so these slacks are estimates. The figures after are for six batch slots and four index entries. The unit was not synthesized on its own again with twelve and eight, which add 1,066 registers to the whole design's synthesis, and its timing is judged in the layout.

@@ -191,7 +191,7 @@ The merge has a two-word gearbox for each lane and grants whole 64-byte words ro
 Commit and dirty logging
 ------------------------
 
-Completions of a queue retire in avail order. The used index written is one past the last completion whose used entry and packed descriptor, and those of every earlier completion, have their write responses. A queue has at most one used-index write in flight, and later completions coalesce into the next one, so the guest's index never runs ahead of the shadow ring and never steps back. Writes are gathered a queue at a time into batches whose used entries start in one 64-byte line and whose descriptors lie in one line, so a batch is at most four completions. Every write is one beat on a 64-byte aligned address, so none crosses 4 KB, and a used entry that straddles a line gets a second write for its length. Twelve batch slots and an eight-entry used-index table keep up with the port rate when every frame is for another queue and write responses take up to 256 cycles. The shadow index and wrap-counter update is a one-cycle loop in flops with a bypass ahead of the macro read, so one queue can commit every cycle. The commit specification gives the details.
+Completions of a queue retire in avail order. The used index written is one past the last completion whose used entry and packed descriptor, and those of every earlier completion, have their write responses. A queue has at most one used-index write in flight, and later completions coalesce into the next one, so the guest's index never runs ahead of the shadow ring and never steps back. Writes are gathered a queue at a time into batches whose used entries start in one 64-byte line and whose descriptors lie in one line, so a batch is at most four completions. Every write is one beat on a 64-byte aligned address, so none crosses 4 KB, and a used entry that straddles a line gets a second write for its length. Twelve batch slots keep up with the port rate when every frame is for another queue and write responses take up to about 330 cycles, and an eight-entry used-index table up to about 230 cycles. The workload's responses after 64 to 256 cycles, drawn uniformly, stay well inside both on average, but a host that answers every write after 256 cycles holds retirement to about one frame every 34 cycles. The shadow index and wrap-counter update is a one-cycle loop in flops with a bypass ahead of the macro read, so one queue can commit every cycle. The commit specification gives the details.
 
 The dirty logger marks each 4 KB page of a guest write only after the write's B response, so a mark cannot reach the bitmap before the data that it covers. Marks are coalesced by half bitmap word, 32 pages an entry, in a 128-entry table that holds each entry's valid bit, tag and mask in its macro. A word is written back by reading it, OR-ing the marks in and writing it, from one of four write-back slots. Each tile has a bitmap of its own, because two tiles doing a read, OR and write on one word would lose each other's marks. Software exchanges and ORs the tiles' bitmaps.
 
@@ -324,7 +324,7 @@ When the last row of a frame is partial, a lane can offer more words than the me
 
 The walk must also keep up. A context holds a single-descriptor chain for about one read latency (about 160 cycles on average) plus a few cycles to request the frame and issue its reads, so eight contexts finish a chain about every 20 cycles, or about 51 bytes a cycle for 1,024-byte frames. Each further descriptor of a chain costs another read latency, because the walk reads one descriptor a read. If every read took 256 cycles, eight contexts would give one chain every 32 cycles, or 32 bytes a cycle, so the result depends on the host's latency spread as well as on ``LANES``.
 
-A context that waits for room in a full lane is lost to the walk for that time, so the rate needs the heads of every lane's queues in turn. The avail scheduler serves the queues round-robin and keeps its place while the walk has no free context, and a frame request that its lane cannot grant is withdrawn, so a full lane holds back only its own queues. When a few queues a lane keep their rings full, consecutive frames belong to different queues and every completion is a batch of its own, so the commit unit must post a batch a frame with responses after up to 256 cycles (see Commit and dirty logging).
+A context that waits for room in a full lane is lost to the walk for that time, so the rate needs the heads of every lane's queues in turn. The avail scheduler serves the queues round-robin and keeps its place while the walk has no free context, and a frame request that its lane cannot grant is withdrawn, so a full lane holds back only its own queues. When a few queues a lane keep their rings full, consecutive frames belong to different queues and every completion is a batch of its own, so the commit unit must post a batch a frame while the write responses are outstanding (see Commit and dirty logging).
 
 A host that returns each burst whole, oldest first, gets less, and the figure does not cover it. A lane takes a full beat every second cycle, and the shared skid holds every lane behind a beat for a busy lane, so back-to-back bursts of one lane pass at about 32 bytes a cycle, below the port rate.
 
