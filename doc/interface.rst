@@ -125,7 +125,7 @@ Every AXI burst has size 64 bytes and type INCR, so the size and burst signals a
 Resets
 ------
 
-Both resets assert asynchronously and are released through a synchronizer in each clock domain. Every ``valid`` and ``ready`` output of a domain is low from the first moment that its reset is asserted until the synchronized reset is released, so no port accepts or offers a transfer while the logic behind it is in reset.
+Both resets assert asynchronously, and each is released through a synchronizer in its own clock domain. Every ``valid`` and ``ready`` output of a domain is low from the first moment that its reset is asserted until the synchronized reset is released, so no port accepts or offers a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -140,16 +140,16 @@ Both resets assert asynchronously and are released through a synchronizer in eac
      - the contents of every SRAM (queue context, shadow state, window, staging)
    * - ``rst_reg_n``
      - 20 ns
-     - the register port and its end of the register handshake
-     - all core state, the global registers and an access that has already crossed to the core
+     - the register port's request, state and answer (``reg_ack``, ``reg_err``, ``reg_rdata``)
+     - all core state, the global registers, and the words and request toggle of an access that has already crossed to the core
 
-20 ns is five ``clk_reg`` periods. The register side must see every core reset before it ends, which takes up to two ``clk_core`` cycles and three ``clk_reg`` periods (13.4 ns). The rest is margin, and covers the register domain's synchronizer and at least one clock edge for every synchronous reset. Either clock may run slower than its listed period. Each reset then stays low for at least five periods of the slower clock.
+A core reset must last until a request sent just before the register side saw it, and the register side's cleared request toggle after it, have reached the core end. That takes four ``clk_core`` periods and four ``clk_reg`` periods (18.9 ns), and Plan, Resets gives the sum. 20 ns covers it and at least one clock edge for every synchronous reset, and the register reset takes the same minimum. Either clock may run slower than its listed period. Each reset then stays low for at least four ``clk_core`` periods plus four ``clk_reg`` periods, and never less than 20 ns.
 
 ``rst_core_n`` is a device reset. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it, because neither AXI4 nor the stream can abort a transfer in flight (W carries no ID, a read ID is reused, a cut frame has no ``tlast``). After a core reset every queue is disabled, and software must program each queue again before it enables it, because indices and bases in SRAM are not reset. Dirty marks still held in the coalescing table are lost, so the hypervisor must treat every page of each used ring as dirty.
 
-The register side learns of a core reset through the register handshake, so it sees the reset begin up to four ``clk_reg`` cycles after ``rst_core_n`` falls and end up to four cycles after it rises. While it sees the core in reset, a register request is answered at once with ``reg_err`` high and ``reg_rdata`` zero, and nothing is forwarded. A request that is waiting for the core when the register side sees the reset is answered in the same way.
+The register side learns of a core reset through the register handshake. It sees the reset begin up to two ``clk_core`` cycles and three ``clk_reg`` cycles after ``rst_core_n`` falls (13.4 ns), and end up to four ``clk_core`` cycles and three ``clk_reg`` cycles after it rises (14.9 ns), so within four ``clk_reg`` cycles at the listed periods. The end is seen no later when both resets are released together, because the register reset leaves the handshake alone and its own release, two or three ``clk_reg`` cycles, runs inside that time. While the register side sees the core in reset, a register request is answered at once with ``reg_err`` high and ``reg_rdata`` zero, and nothing is forwarded. A request that is waiting for the core when the register side sees the reset is answered in the same way. If it was sent after ``rst_core_n`` fell, the core never runs it.
 
-A register access in flight when either reset asserts may or may not take effect in the core (the order is free). After ``rst_reg_n`` alone, a write has taken effect whole or not at all, so a write of ``Q_USED_INDEX`` has set both ``Q_USED_INDEX`` and ``Q_SHADOW_INDEX`` or neither. The acknowledge of an access in flight is lost if ``rst_reg_n`` asserted, and the next request is served once the core has finished that access. A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester until the synchronized reset releases and is then served.
+A register access in flight when either reset asserts may or may not take effect in the core (the order is free). The register reset does not reach the core end, and keeps the words and request toggle of an access that has crossed, so the core runs that access once and whole. After ``rst_reg_n`` alone, a write has therefore taken effect whole or not at all, so a write of ``Q_USED_INDEX`` has set both ``Q_USED_INDEX`` and ``Q_SHADOW_INDEX`` or neither. The acknowledge of an access in flight is lost if ``rst_reg_n`` asserted, and the next request is served once the core has finished that access. A request raised in the first cycle after ``rst_reg_n`` rises is held by the requester until the synchronized reset releases and is then served.
 
 Doorbells and queue processing
 ------------------------------

@@ -47,17 +47,17 @@ Resets
      - the register side sees the reset through the handshake, clears its end, and answers requests at once with ``reg_err`` without forwarding them
    * - ``rst_reg_n`` alone
      - nothing is reset, an access that has crossed runs to its end, and traffic and queue state carry on
-     - the register port is cleared but keeps its request toggle, and an acknowledge in progress is lost
+     - the port's request flop, state and answer are cleared, the request toggle, request words and synchronizers are kept, and an acknowledge in progress is lost
    * - both
      - as for ``rst_core_n``
      - as for ``rst_reg_n``
 
 The core reset clears both toggles of the handshake, and the register reset neither. If one end alone were cleared, the core could repeat the last access or run one that nobody issued, and the register side could see a false acknowledge.
 
-- The core end keeps a ready flag (``core_alive``), which the core reset clears at once and which reaches the register side through its own two-flop synchronizer. While the register side sees it low, it refuses every request and holds its request toggle at 0.
-- The core end holds its acknowledge toggle while the core reset lasts and clears it when the reset ends, so the register side has seen the reset before the cleared toggle can look like an answer.
-- The flag rises again only once the cleared request toggle has reached the core end, so no request from before the reset is taken.
-- After a register reset, an access that has crossed runs to its end in the core, so a write takes effect whole. The register side sends its next request only once that access's acknowledge toggle has arrived.
+- The register side sends a request only while it sees the core end ready and its synchronized acknowledge toggle equal to its request toggle. It loads the request words in the same edge as it flips the toggle, and no reset clears them.
+- The core end keeps a ready flag (``core_alive``), which the core reset clears at its first or second ``clk_core`` edge and which reaches the register side through its own two-flop synchronizer. While the register side sees it low, it refuses every request, answers a waiting one with ``reg_err`` and holds its request toggle at 0.
+- The core end holds its acknowledge toggle while the core reset lasts and clears it at the first edge after the reset ends. The flag rises at that edge at the earliest, and only once the synchronized request toggle reads 0, so no request from before the reset is taken. The two cross on separate synchronizers and can arrive a ``clk_reg`` edge apart. The register side then still sees the old acknowledge toggle for one edge after it sees the flag, and the equality rule holds the first request back for that edge, so it is not answered falsely.
+- The register reset clears only the port's request flop, state machine and answer. It keeps the request toggle, the request words and both synchronizers, and never reaches the core end. An access that has crossed therefore runs to its end with its own words, so a write takes effect whole, and its acknowledge is dropped. The equality rule holds the next request until that acknowledge toggle has arrived.
 
 A core reset is a device reset, because neither AXI4 nor the stream can abort a transfer in flight. The host-DMA block's AXI port and the switch pipeline's stream input must be reset with it. Indices, bases and shadow state live in SRAM, which no reset reaches, so software programs each queue again before it enables it. The rules as seen at the ports are given in Interface, Resets.
 
@@ -66,7 +66,8 @@ Every ``valid`` and ``ready`` output of the core domain (``db_ready``, ``m_axi_a
 The minimum low time is the same for both resets. Both clocks must run while a reset is low.
 
 - Every synchronizer asserts without a clock, and holds its reset for at least two more edges of its own clock after the input rises. Every flop with a reset clears at one edge, so the pipelines need no time beyond that. The dirty table, which no reset reaches, is written empty in 128 cycles after the release.
-- The handshake sets the length. The register side must see a core reset before it ends, because the core end clears its acknowledge toggle then. The ready flag falls within two ``clk_core`` cycles of ``rst_core_n`` and reaches the register side within three ``clk_reg`` periods.
+- The handshake sets the length. Until the register side sees the flag low it may still send a request, which the core end, being in reset, does not take. That request and then the cleared request toggle must reach the core end before the flag can rise again. Otherwise the core end would run a request that was refused, or raise the flag late. The flag can first rise at the third ``clk_core`` edge after ``rst_core_n`` rises, from the request toggle synchronized at the second, so the chain below may end one ``clk_core`` period after the reset input rises.
+- The register side sees the reset begin at most 13.4 ns after ``rst_core_n`` falls (flag cleared and synchronized). It sees the end at most 14.9 ns after ``rst_core_n`` rises (two or three edges of the core's synchronizer, one for the flag, three ``clk_reg`` periods), also when both resets are released together, since the register reset leaves the handshake alone.
 - A register reset needs only one ``clk_reg`` edge, and takes the same minimum.
 
 .. list-table::
@@ -78,8 +79,12 @@ The minimum low time is the same for both resets. Both clocks must run while a r
      - 1.4 ns
    * - its synchronizer on ``clk_reg`` (up to three periods)
      - 12 ns
-   * - margin, more than a ``clk_reg`` period
-     - 6.6 ns
+   * - request toggle cleared (one ``clk_reg`` period)
+     - 4 ns
+   * - its synchronizer on ``clk_core`` (up to three periods), less the period after the reset input rises
+     - 1.4 ns
+   * - margin
+     - 1.2 ns
    * - one edge for each synchronous reset
      - inside the above
    * - minimum low time, either reset
