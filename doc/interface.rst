@@ -154,16 +154,21 @@ A register access in flight when either reset asserts may or may not take effect
 Doorbells and queue processing
 ------------------------------
 
-A doorbell is taken when ``db_valid`` and ``db_ready`` are both high, and it is never lost once taken. ``db_ready`` is high exactly when the doorbell input register is empty. A doorbell taken in cycle n normally leaves the register in cycle n + 1, so ``db_ready`` is low in cycle n + 1 and high again in cycle n + 2, and doorbells are taken at most one every two cycles. The doorbell stays longer in the register, with ``db_ready`` low, in two cases:
+A doorbell is taken when ``db_valid`` and ``db_ready`` are both high, and it is never lost once taken. A doorbell taken in cycle n always goes into effect in cycle n + 1. ``db_ready`` comes from a register, and after the core reset it is low in a cycle c exactly when one of the following holds:
 
-- for one more cycle each time a heads beat of an avail read arrives while the previous heads beat still waits to be written into the prefetch memory, which can happen only while avail read beats (IDs 0x00 to 0x07) arrive in three or more consecutive cycles;
-- after 15 cycles in a row in each of which a doorbell or a queue was served or a queue-context word was written, until a cycle with none of these (which leaves the register port a cycle), and after queues with held heads or work to fetch have waited 15 cycles in a row for the service scheduler, until it serves one. Only a run of doorbells with effect, about one every two or three cycles, keeps the block that busy, and such a hold lasts at most four cycles besides the waits of the first case.
+- a doorbell was taken in cycle c - 1, so doorbells are taken at most one every two cycles;
+- the block started to serve a queue without a doorbell in cycle c - 1 (a held head handed to the walk, or an avail fetch started, for a queue with work), or gives such a queue cycle c to start. It does the latter when, in cycle c - 1, a queue could be served at once and no doorbell or queue was started in cycles c - 3 and c - 2;
+- a heads beat waits to be written into the prefetch memory in cycle c and an avail read beat (IDs 0x00 to 0x07) was taken on the R channel in cycle c - 2, which happens only while avail read beats arrive in consecutive cycles;
+- a busy hold: each of the 15 cycles up to c - 1, and every cycle since, had a doorbell or queue started or a word 0 or 1 of a queue context written, so the register port found those words busy. The hold ends after the first cycle with none of these, and lasts at most eight cycles;
+- a service hold: in each of the 15 cycles up to c - 1, and every cycle since, a queue could be served at once and was not. The hold ends after a queue is served, or after a cycle in which none can be served, and lasts at most eight cycles plus one for each heads beat taken in that time.
+
+A queue can be served at once when it is enabled and has work, and either holds a head while the hand-off to the descriptor walk is free, or holds no head while one of the eight avail read tags is free. This is judged one cycle late. A queue that waits for a walk context or an avail read tag therefore does not count. Only a run of doorbells with effect, about one every two or three cycles, keeps the block busy enough for either hold.
 
 Each queue keeps a doorbell index D (``Q_AVAIL_INDEX``) and the index of the next avail slot to consume, ``last_avail`` (``Q_LAST_AVAIL``). A doorbell with index X for an enabled queue sets D to X only when ``(X - D) mod 65536`` lies between 1 and the ring size. Any other doorbell, and every doorbell for a disabled queue, is taken and has no effect on D. Doorbells for one queue are applied in the order taken. The block sends the chains of ring slots ``last_avail`` up to D - 1, in slot order.
 
 Avail heads are held in a prefetch memory, up to eight for each queue. A head is held only for a slot below an avail index that the block has seen, either D or the ring's ``idx`` field read from memory. When a queue has work and no held head, the block reads the ring's ``idx`` field (2 bytes at avail base + 2), then the heads from ``last_avail`` to the end of that slot's aligned group of eight (slots 8k to 8k + 7), the end of the ring or the end of the 64-byte line, whichever comes first, in one beat that never crosses 4 KB, and drops the heads at or beyond the larger of D and the ``idx`` read, measured from ``last_avail``. A head read ahead of its publication would belong to the previous lap, so it is never used.
 
-A doorbell is a prefetch hit when its queue's next head is already held. This happens when a guest publishes entries ahead of its doorbells. On a hit, with the AR channel idle and the doorbell leaving its register in the cycle after it was taken, ``m_axi_arvalid`` is high with the first descriptor read of that chain at most 6 ``clk_core`` cycles after the cycle in which ``db_valid`` and ``db_ready`` were both high.
+A doorbell is a prefetch hit when its queue's next head is already held. This happens when a guest publishes entries ahead of its doorbells. A hit doorbell taken in cycle n has ``m_axi_arvalid`` high with the first descriptor read of its chain in cycle n + 6, when ``m_axi_arready`` is high, a descriptor walk context is free, and the AR channel carries no other read in cycles n + 1 to n + 6 than the first descriptor reads of earlier hit doorbells. Hit doorbells taken two cycles apart each meet this bound, and the first read for a queue served without a doorbell never delays a hit doorbell. Every other read (an avail read, a read for a queue served without a doorbell, a later descriptor of a chain, a buffer or bitmap read) takes an AR cycle of its own, and the AR port presents at most one read every two cycles.
 
 Frames
 ------

@@ -80,7 +80,7 @@ Runs
      - R6, R15
      -
    * - ``stale``
-     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats meet doorbell issues while the fill register is full, so the doorbell waits for the fill) while a queue is programmed and two are read back; then doorbells without effect (each with its queue's own D): one every second cycle for an idle queue while queue 62's eight chains must be sent within 10,000 cycles, one every cycle for queues 62 and 64 while their eight chains each must be sent, and one every cycle for an idle queue while 20 reads of another queue's ``Q_AVAIL_INDEX`` and ``Q_LAST_AVAIL`` must be answered
+     - lap-0 heads left beyond the published index, a guest that publishes ahead, late doorbells with older indices (18 then 17), a step beyond the ring size, a doorbell for a disabled queue, a doorbell ahead of the ring's ``idx`` field, doorbells of two queues with held heads in turn on consecutive cycles, and sixteen queues missing at once under a stream of doorbells for a disabled queue in seven cycles of ten (head beats arrive while the fill register is full, so ``db_ready`` stays low for the fill) while a queue is programmed and two are read back; then doorbells without effect (each with its queue's own D): one every second cycle for an idle queue while queue 62's eight chains must be sent within 10,000 cycles, one every cycle for queues 62 and 64 while their eight chains each must be sent, and one every cycle for an idle queue while 20 reads of another queue's ``Q_AVAIL_INDEX`` and ``Q_LAST_AVAIL`` must be answered
      - R5, R8, R20
      -
    * - ``order``
@@ -311,7 +311,7 @@ The first proofs of the two survivors, on the plain miter, gave no answer:
 
 The equivalence checker's sequential mode (``tools/mutant_proof.sh`` holds the job) gave no answer either, after 735 s of a 900 s budget on the avail mutant and 1,199 s of 1,800 s on the dirty logger's, because the registers of the two designs do not pair one to one. The mutated register holds another value than the original for many cycles without reaching an output, so a proof needs the invariant that hides the difference. We therefore wrote those invariants down and proved them together with the outputs. Every invariant is an assertion, and none is assumed.
 
-- Avail (``tests/mutants/prove_merged.sh``, invariants in ``avail_pending_after_fetch.sv``). Every signal that has the same name on both sides is merged into one, and each merge carries an assertion that the mutant's own value agrees, 6,061 in all. The script fails when an output port or an SRAM pin is not among them. The pending flags stay apart, with the invariant that a queue's two flags differ only while its held count reads 14 (fetch in flight) and the mutant's is set, and the same rule for the retire stage's flag. PDR proves every assertion from a start of zeros with the reset and every input free, in about 30 s.
+- Avail (``tests/mutants/prove_merged.sh``, invariants in ``avail_pending_after_fetch.sv``). Every signal that has the same name on both sides is merged into one, and each merge carries an assertion that the mutant's own value agrees, 6,072 in all. The script fails when an output port or an SRAM pin is not among them. The pending flags stay apart, with the invariant that a queue's two flags differ only while its held count reads 14 (fetch in flight) and the mutant's is set, and the same rule for the retire stage's flag. PDR proves every assertion from a start of zeros with the reset and every input free, in about 30 s.
 - Dirty logger (``tests/mutants/prove_invariants.sh``, invariants in ``dirty_read_request_exit.svh``). The two copies hold the same state except that the mutant's slot 1 may already wait for its data while its read address is offered, and the read arbiter and the count of reads in flight keep that safe. The logger also never offers a fifth read. k-induction at depth 1 proves the miter and the invariants in about 30 s, inside the environment that passes read data to the logger only while one of its reads has passed the address handshake.
 - Read path (``tests/mutants/prove_environment.sh vtx_rdpath_dirty_reads.sv``). The read path, as wired in ``vtx``, gives the dirty logger that environment, with a host that answers ID 0x20 only while such a read is outstanding, as AXI4 requires. PDR proves it in about 10 s. It assumes that the logger offers no fifth read, which the logger's own proof asserts. The two proofs are joined by that argument and not by one proof of the whole.
 

@@ -48,8 +48,8 @@ Avail fetch
 
 - Word 0 holds the descriptor table base in bits 47:0 and ``last_avail`` in bits 63:48. Word 1 holds the avail ring base in bits 47:0 and the doorbell index D in bits 63:48. Word 3 holds the ring size's log2 in bits 3:0.
 - It hands heads to the walk on ``head_*``: queue, descriptor index, ``head_desc_addr`` (table base + 16 x index), table base and size log2. ``head_*`` comes from a register.
-- ``db_ready`` is the inverse of the doorbell port register's valid, so the register takes a doorbell only while empty and the cycle after every doorbell issue has none.
-- Two 4-bit counters hold doorbells back (``doorbell_hold``): ``busy_run`` counts cycles in a row with an issue or a word write and ``service_wait`` cycles in which the scheduler's candidate waited. While either reads 15, doorbells wait and the scheduler may issue past a waiting doorbell. ``busy_run`` clears in a cycle that leaves words 0 and 1 free, which the register port can then take, and ``service_wait`` when the scheduler issues or has no candidate.
+- ``db_ready`` is a flop, set for the next cycle only when no doorbell is taken, no scheduler issue happens or is given the next cycle (``service_slot``: a candidate with the read and decide stages empty), no fill could need the prefetch port in the cycle after, and neither hold counter is about to read 15. A doorbell taken therefore always issues in the next cycle, and the scheduler issues only while ``db_ready`` is low, so its descriptor or ``idx`` read reaches the AR port before the next doorbell's.
+- Two 4-bit counters hold doorbells back: ``busy_run`` counts cycles in a row with an issue or a word write and ``service_wait`` cycles in which the scheduler's candidate waited. While either reads 15, ``db_ready`` is low. ``busy_run`` clears in a cycle that leaves words 0 and 1 free, which the register port can then take, and ``service_wait`` when the scheduler issues or has no candidate.
 - It issues avail reads on ``av_ar_*`` with tags 0 to 7 (one queue a tag, so at most eight queues fetch at once), one beat each at a 64-byte aligned address, and takes their beats on ``av_r_valid``.
 
 Every operation, a doorbell or a queue chosen by the service scheduler, runs through one pipeline:
@@ -60,13 +60,13 @@ Every operation, a doorbell or a queue chosen by the service scheduler, runs thr
    * - Stage
      - Work
    * - issue
-     - words 0, 1 and 3 and the prefetch row are addressed. A doorbell takes the ports ahead of any write and waits only for a fill (see below) or a hold. The scheduler issues with no doorbell, write or fill waiting, no operation in the decide stage and none of its own in the read stage.
+     - words 0, 1 and 3 and the prefetch row are addressed. A doorbell issues in the cycle after its handshake and takes the ports ahead of any write. The scheduler issues while ``db_ready`` is low, with no doorbell in the port register, no write or fill waiting, no operation in the decide stage and none of its own in the read stage.
    * - read
-     - macro read. The held count is sampled, and the newest ``last_avail``, D and held count of the same queue are taken from the decide and retire stages and the deferred write.
+     - macro read. The held count and the queue's enable are sampled, and the newest ``last_avail``, D and held count of the same queue are taken from the decide and retire stages and the deferred write. An ``enable_set`` in this cycle marks the operation as one for a disabled queue, because the enable rises a cycle later and the count is cleared after it was sampled.
    * - decide
      - the D rule, head select and the carry-select add of table base + 16 x head. A held head is taken into ``head_*``, or with no head held a fetch is started.
    * - retire
-     - words 0 and 1, the held count and the pending flag are written. A word write that loses the port to a doorbell waits in the deferred register, and two writes for one queue merge there. The scheduler's rule keeps another queue's write out of the deferred register whenever a doorbell issues with a write due, and an assertion checks it.
+     - words 0 and 1, the held count and the pending flag are written, and only for an operation that found its queue enabled. The held count is written only when a head was taken or a fetch started, and the pending flag only with a held count of 0 to 8. An operation that sampled 14 (fetch in flight) or 15 writes neither, so a fill or a failed beat written meanwhile stands. A word write that loses the port to a doorbell waits in the deferred register, and two writes for one queue merge there. The scheduler's rule keeps another queue's write out of the deferred register whenever a doorbell issues with a write due, and an assertion checks it.
 
 Doorbell cycle table on a prefetch hit (cycle 0 is the doorbell handshake):
 
@@ -90,9 +90,9 @@ Doorbell cycle table on a prefetch hit (cycle 0 is the doorbell handshake):
    * - 6
      - ``m_axi_arvalid`` high at the port
 
-This holds with the AR channel idle and the doorbell issuing in the cycle after its handshake.
+This holds with the AR channel otherwise idle. A scheduler issue in the read stage's free cycle, or any cycle with ``db_ready`` low, sends its read to the AR port at least two cycles ahead of the next doorbell's.
 
-On a miss the decide stage starts a fetch, which reads the ring's ``idx`` and then the heads. The ``idx`` beat passes a beat register, an index register that picks up its tag's fields, and a count register that computes the heads to hold before the heads read is requested. A heads beat is written to the prefetch row, with its held count, from the beat register, or waits in the fill register while an operation takes the port. A waiting fill is written in the next cycle, or a cycle later when a failed read's beat takes the held-count write, because no doorbell issues in the cycle after another and the scheduler waits for fills. A doorbell waits in its port register while the fill register is full and another heads beat is in the beat register, so no beat is lost. The queue is then served by the scheduler.
+On a miss the decide stage starts a fetch, which reads the ring's ``idx`` and then the heads. The ``idx`` beat passes a beat register, an index register that picks up its tag's fields, and a count register that computes the heads to hold before the heads read is requested. A heads beat is written to the prefetch row, with its held count, from the beat register, or waits in the fill register while an operation takes the port. A waiting fill is written in the next cycle, or a cycle later when a failed read's beat takes the held-count write, because no doorbell issues in the cycle after another and the scheduler waits for fills. ``db_ready`` is low in a cycle after one in which the fill register would be full with an avail beat in the R port register, so a doorbell never issues while the fill register is full and a heads beat is in the beat register, no beat is lost, and an assertion checks it. The queue is then served by the scheduler.
 
 .. list-table::
    :header-rows: 1
