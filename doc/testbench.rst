@@ -64,7 +64,7 @@ Runs
      - R8, R10
      - ``FIGURE spread_bytes_per_cycle`` over the frames of the first phase from one eighth to seven eighths, ``FIGURE full_ring_bytes_per_cycle`` of the second, ``FIGURE stream_bytes_per_cycle`` as the lower of the two (the run fails below 35.8), ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window of the first phase
    * - ``merge``
-     - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame; then, with ``tready`` low and reads after 16 cycles, lane 0 full with six 1,000-byte frames of one queue and one to four more of its chains waiting, and 1,500 cycles later six such chains of a lane 1 queue, every line of whose buffers must be read within 5,000 cycles
+     - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame; then, with ``tready`` low and reads after 16 cycles, lane 0 full with six 1,000-byte frames of one queue and one to four more of its chains waiting, and 1,500 cycles later six such chains of a lane 1 queue, every line of whose buffers must be read within 5,000 cycles; then, with ``tready`` high and reads after 64 to 128 cycles, two lane 0 queues that keep rings of 32 full of 1,024-byte frames (64 rows, so six fill the lane), and a third lane 0 queue with a 1,040-byte frame (65 rows) and three 1,024-byte ones behind it, all four of which must be sent within 4,000 cycles of its doorbell
      - R11
      - ``FIGURE merge_bytes_per_cycle`` and ``FIGURE merge_ideal_bytes_per_cycle`` of the length with the lower ratio
    * - ``latency``

@@ -68,7 +68,7 @@
     int free;
     guest = guests[q];
     used = bench::read_le(guest.used_base + 2, 2);
-    free = FULL_RING_SIZE - int'(16'(guest.avail_index - used));
+    free = guest.size - int'(16'(guest.avail_index - used));
     for (int k = 0; k < free; k++)
       void'(guest::add_frame(q, 1024, 0));
     if (free > 0)
@@ -395,6 +395,80 @@
     wait_done();
   endtask
 
+  // LARGER FRAME IN A FULL LANE
+  // Queues A and B of lane 0 keep rings of 32 full of 1,024-byte frames (64 rows each, six fill the lane's
+  // 384 rows), so exactly 64 rows come free each time a frame leaves. Queue C of the same lane then gets one
+  // 1,040-byte frame (65 rows) and three 1,024-byte ones behind it. The lane sends in grant order and drains a
+  // full lane in 390 cycles, so C's first frame is granted within one drain once its chain is walked (about
+  // 1,000 cycles to its last word with reads of up to 128 cycles), and each later chain of C within one round of
+  // the eight contexts (about 460 cycles). That gives about 2,400 cycles, and 4,000 leaves margin.
+  localparam int LARGE_FRAME_LIMIT = 4000;
+
+  task automatic large_frame_in_full_lane();
+    int a;
+    int b;
+    int c;
+    int waited;
+    int first_sent;
+    int busy_frames;
+    int turn;
+    int others[$];
+    a = 12 * vtx_model::lanes;
+    b = 13 * vtx_model::lanes;
+    c = 14 * vtx_model::lanes;
+    others = '{a, b};
+    guest::place(a, 32, 0);
+    program_queue(a);
+    guest::place(b, 32, 0);
+    program_queue(b);
+    guest::place(c, 16, 0);
+    program_queue(c);
+    tready_mode = 0;
+    read_latency_min = 64;
+    read_latency_max = 128;
+    foreach (others[i]) begin
+      void'(fill_ring(others[i]));
+      ring_published(others[i]);
+    end
+
+    // Keep A and B full for 1,500 cycles, then start C.
+    turn = 0;
+    waited = 0;
+    first_sent = -1;
+    busy_frames = 0;
+    for (int cycle = 0; cycle <= 1500 + LARGE_FRAME_LIMIT; cycle++) begin
+      @(posedge clk_core);
+      if (cycle == 1500) begin
+        busy_frames = vtx_model::queues[a].frames_seen + vtx_model::queues[b].frames_seen;
+        void'(guest::add_frame(c, 1040, 0));
+        for (int k = 0; k < 3; k++)
+          void'(guest::add_frame(c, 1024, 0));
+        guest::publish(c);
+        ring_published(c);
+      end
+      if (cycle > 1500) begin
+        waited++;
+        if (first_sent < 0 && vtx_model::queues[c].frames_seen > 0)
+          first_sent = waited;
+        if (vtx_model::queues[c].frames_seen == 4)
+          break;
+      end
+      if (doorbells.size() == 0) begin
+        turn = 1 - turn;
+        if (fill_ring(others[turn]))
+          ring_published(others[turn]);
+      end
+    end
+    busy_frames = vtx_model::queues[a].frames_seen + vtx_model::queues[b].frames_seen - busy_frames;
+    bench::note($sformatf("lane 0 kept full by queues %0d and %0d (%0d frames meanwhile): queue %0d sent its 65-row frame after %0d cycles and %0d of 4 chains in %0d",
+                          a, b, busy_frames, c, first_sent, vtx_model::queues[c].frames_seen, waited));
+    if (vtx_model::queues[c].frames_seen < 4)
+      bench::fail($sformatf("queue %0d sent %0d of its 4 chains (the first of 65 rows) in %0d cycles while queues %0d and %0d kept lane 0 full",
+                            c, vtx_model::queues[c].frames_seen, LARGE_FRAME_LIMIT, a, b));
+    read_latency_max = 256;
+    wait_done();
+  endtask
+
   task automatic test_merge();
     real rate_full;
     real ideal_full;
@@ -408,6 +482,7 @@
     merge_phase(1000, 5, rate_partial, ideal_partial);
     clear_during_burst();
     lane_blocking();
+    large_frame_in_full_lane();
     if (rate_full / ideal_full <= rate_partial / ideal_partial) begin
       $display("FIGURE merge_bytes_per_cycle %0.3f", rate_full);
       $display("FIGURE merge_ideal_bytes_per_cycle %0.3f", ideal_full);
