@@ -68,7 +68,7 @@ Runs
      - R11
      - ``FIGURE merge_bytes_per_cycle`` and ``FIGURE merge_ideal_bytes_per_cycle`` of the length with the lower ratio
    * - ``latency``
-     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between; then six chains of 60 to 1,500 frame bytes on a fifth queue from used index 0, whose used entries must read ``len`` 0
+     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between; then pairs of hits whose handshakes are two cycles apart, alone and 2 to 5 cycles after a hit that leaves the service scheduler a held head to issue, each of which must see its descriptor read within 6 cycles; then six chains of 60 to 1,500 frame bytes on a fifth queue from used index 0, whose used entries must read ``len`` 0
      - R5, R9
      - ``FIGURE db_to_ar_cycles``, the worst over hits; fails when no hit happened
    * - ``chains``

@@ -514,6 +514,99 @@
     end
   endtask
 
+  // TWO PREFETCH HITS
+  // Two hit doorbells whose handshakes are two cycles apart, with arready high and no reads but the block's own
+  // for these hits. Each must see the first descriptor read of its chain on the AR port at most 6 cycles after
+  // its handshake, also when an earlier hit has left the service scheduler a held head to issue.
+  bit pair_watch = 0;
+  int pair_queue[2];
+  longint unsigned pair_line[2];
+  longint pair_taken[2];
+  longint pair_delay[2];
+  int pair_lead = -1;
+  longint lead_taken;
+
+  always @(posedge clk_core)
+    if (pair_watch)
+      for (int i = 0; i < 2; i++) begin
+        if (pair_taken[i] >= 0 && pair_delay[i] < 0 && m_axi_arvalid && m_axi_arid >= 8'h10 && m_axi_arid <= 8'h1F &&
+            m_axi_araddr[47:6] == pair_line[i])
+          pair_delay[i] = core_cycle - pair_taken[i];
+        if (pair_taken[i] < 0 && db_valid && db_ready === 1'b1 && db_data[7:0] == pair_queue[i])
+          pair_taken[i] = core_cycle;
+      end
+
+  always @(posedge clk_core)
+    if (pair_watch && db_valid && db_ready === 1'b1 && db_data[7:0] == pair_lead && lead_taken < 0)
+      lead_taken = core_cycle;
+
+  // Queues with eight chains published and the first rung for, so that the other seven heads are held.
+  task automatic prime_hits(int first, int count);
+    for (int q = first; q < first + count; q++) begin
+      guest::place(q, 16, 0);
+      program_queue(q);
+      for (int k = 0; k < 8; k++)
+        void'(guest::add_frame(q, bench::random_range(40, 300), -1));
+      guest::publish(q);
+      ring(q, vtx_model::queues[q].avail_index + 1);
+    end
+    wait_done();
+  endtask
+
+  // One pair of hits, the first moving its D by first_step. With lead at 0 or more, a hit for that queue
+  // moving its D by 2 is taken gap cycles ahead of the pair, so the scheduler has its second head to issue
+  // while the pair is taken.
+  task automatic hit_pair(int first, int first_step, int second, int lead, int gap);
+    int steps[2];
+    pair_queue = '{first, second};
+    steps = '{first_step, 1};
+    for (int i = 0; i < 2; i++) begin
+      int q;
+      int unsigned head;
+      q = pair_queue[i];
+      head = bench::read_le(guests[q].avail_base + 4 + 2 * (vtx_model::queues[q].avail_index % guests[q].size), 2);
+      pair_line[i] = (guests[q].desc_base + 16 * head) >> 6;
+      pair_taken[i] = -1;
+      pair_delay[i] = -1;
+    end
+    pair_lead = lead;
+    lead_taken = -1;
+    wait_cycles(20);
+    pair_watch = 1;
+    if (lead >= 0) begin
+      doorbell_gap = gap;
+      ring(lead, vtx_model::queues[lead].avail_index + 2);
+    end
+    for (int i = 0; i < 2; i++)
+      ring(pair_queue[i], vtx_model::queues[pair_queue[i]].avail_index + steps[i]);
+    if (lead >= 0) begin
+      while (doorbells.size() > 2)
+        @(posedge clk_core);
+      doorbell_gap = 2;
+    end
+    wait_done();
+    pair_watch = 0;
+    doorbell_gap = 1;
+    bench::note($sformatf("hits %0d cycles apart (queue %0d by %0d, queue %0d by 1%s): descriptor reads after %0d and %0d cycles",
+                          pair_taken[1] - pair_taken[0], first, first_step, second,
+                          lead >= 0 ? $sformatf(", %0d cycles after a hit moving queue %0d by 2", pair_taken[0] - lead_taken, lead) : "",
+                          pair_delay[0], pair_delay[1]));
+    for (int i = 0; i < 2; i++)
+      if (pair_delay[i] < 0 || pair_delay[i] > 6)
+        bench::fail($sformatf("prefetch hit %0d of two, queue %0d: descriptor read %0d cycles after its doorbell, 6 at most",
+                              i + 1, pair_queue[i], pair_delay[i]));
+  endtask
+
+  task automatic paired_hits();
+    prime_hits(5, 2);
+    hit_pair(5, 1, 6, -1, 0);
+    hit_pair(6, 2, 5, -1, 0);
+    hit_pair(5, 3, 6, -1, 0);
+    prime_hits(8, 12);
+    for (int gap = 2; gap <= 5; gap++)
+      hit_pair(8 + 3 * (gap - 2), 1, 9 + 3 * (gap - 2), 10 + 3 * (gap - 2), gap);
+  endtask
+
   // LATENCY
   // The guest publishes eight chains and rings for them one at a time, so that every doorbell after the
   // first finds its head already fetched.
@@ -543,6 +636,7 @@
         wait_done();
       end
     end
+    paired_hits();
     used_lengths();
     bench::note($sformatf("%0d prefetch hits, %0d misses", latency_hits, latency_misses));
     if (latency_hits == 0)
