@@ -169,7 +169,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - 436,908
      -
 
-The twelve runs took 20.9 s of simulation together at four lanes, run one after another on the current design, on which every run still fails (``workload`` 8.7 s, ``reset_reg`` 4.1 s, ``regs`` 1.4 s, ``stale`` 1.2 s, ``order`` 1.1 s, each of the others 0.9 s or less), against the limit of 40 s. A sign-off bench check, which also builds the bench, took 42 s at four lanes and 39 s at three. The time grows with the load of the machine.
+The twelve runs took 20.7 s of simulation together at four lanes, run one after another on the current design, on which ``merge`` and ``latency`` fail (``workload`` 8.0 s, ``reset_reg`` 2.7 s, ``regs`` 1.8 s, ``order`` 1.4 s, ``loops`` 1.3 s, ``reset_core`` 1.2 s, each of the others 1.0 s or less, ``merge`` 0.7 s and ``latency`` 0.8 s among them), against the limit of 40 s. A sign-off bench check, which also builds the bench, took 39 s at four lanes. The time grows with the load of the machine.
 
 The ``loops`` and ``dirty`` runs found two faults of the design against Interface, which are now mended. ``ERROR_COUNT`` missed error beats of avail and bitmap reads, and a flush requested while another was busy was ignored, so the flush bit could read 0 before the mark of a guest write that had its response before the second request reached memory.
 
