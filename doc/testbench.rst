@@ -64,11 +64,11 @@ Runs
      - R8, R10
      - ``FIGURE spread_bytes_per_cycle`` over the frames of the first phase from one eighth to seven eighths, ``FIGURE full_ring_bytes_per_cycle`` of the second, ``FIGURE stream_bytes_per_cycle`` as the lower of the two (the run fails below 35.8), ``FIGURE sustain_start_ns`` and ``FIGURE sustain_end_ns`` for the power window of the first phase
    * - ``merge``
-     - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame; then, with ``tready`` low and reads after 16 cycles, lane 0 full with six 1,000-byte frames of one queue and one to four more of its chains waiting, and 1,500 cycles later six such chains of a lane 1 queue, every line of whose buffers must be read within 5,000 cycles
+     - five staged frames a lane before ``tready`` rises, with L = 1,024 and L = 1,000 (partial last row); the window opens when every lane has sent its first frame; then, with ``tready`` low and reads after 16 cycles, lane 0 full with six 1,000-byte frames of one queue and one to four more of its chains waiting, and 1,500 cycles later six such chains of a lane 1 queue, every line of whose buffers must be read within 5,000 cycles; then, with ``tready`` high and reads after 64 to 128 cycles, two lane 0 queues that keep rings of 32 full of 1,024-byte frames (64 rows, so six fill the lane), and a third lane 0 queue with a 1,040-byte frame (65 rows) and three 1,024-byte ones behind it, all four of which must be sent within 4,000 cycles of its doorbell
      - R11
      - ``FIGURE merge_bytes_per_cycle`` and ``FIGURE merge_ideal_bytes_per_cycle`` of the length with the lower ratio
    * - ``latency``
-     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between; then six chains of 60 to 1,500 frame bytes on a fifth queue from used index 0, whose used entries must read ``len`` 0
+     - four queues whose guest publishes eight chains and rings for one at a time; a hit is a doorbell whose descriptor read comes with no avail read of that queue in between; then pairs of hits whose handshakes are two cycles apart, alone and 2 to 5 cycles after a hit that leaves the service scheduler a held head to issue, each of which must see its descriptor read within 6 cycles; then six chains of 60 to 1,500 frame bytes on a fifth queue from used index 0, whose used entries must read ``len`` 0
      - R5, R9
      - ``FIGURE db_to_ar_cycles``, the worst over hits; fails when no hit happened
    * - ``chains``
@@ -169,7 +169,7 @@ The figures below come from the runs at seed 1 on a 714 ps core clock, with thre
      - 436,908
      -
 
-The twelve runs took 20.9 s of simulation together at four lanes, run one after another on the current design, on which every run still fails (``workload`` 8.7 s, ``reset_reg`` 4.1 s, ``regs`` 1.4 s, ``stale`` 1.2 s, ``order`` 1.1 s, each of the others 0.9 s or less), against the limit of 40 s. A sign-off bench check, which also builds the bench, took 42 s at four lanes and 39 s at three. The time grows with the load of the machine.
+The twelve runs took 20.7 s of simulation together at four lanes, run one after another on the current design, on which ``merge`` and ``latency`` fail (``workload`` 8.0 s, ``reset_reg`` 2.7 s, ``regs`` 1.8 s, ``order`` 1.4 s, ``loops`` 1.3 s, ``reset_core`` 1.2 s, each of the others 1.0 s or less, ``merge`` 0.7 s and ``latency`` 0.8 s among them), against the limit of 40 s. A sign-off bench check, which also builds the bench, took 39 s at four lanes. The time grows with the load of the machine.
 
 The ``loops`` and ``dirty`` runs found two faults of the design against Interface, which are now mended. ``ERROR_COUNT`` missed error beats of avail and bitmap reads, and a flush requested while another was busy was ignored, so the flush bit could read 0 before the mark of a guest write that had its response before the second request reached memory.
 
