@@ -25,7 +25,7 @@ The plan was reviewed before any design work by working concrete cases through i
    * - R3
      - A reset of one domain breaks the register toggle handshake. A core reset alone makes the last write run again and gives the register side a false acknowledge. A register reset alone makes the core run an access that nobody issued. A request made during a core reset waits forever.
      - high
-     - Each reset is synchronized into both domains and clears both ends. Requests during a core reset get ``reg_err`` at once. The minimum reset length covers the other domain's synchronizer.
+     - Each reset is synchronized in its own domain. The core end clears its acknowledge toggle in a core reset and tells the register side through a flag that crosses on a synchronizer, and the register reset leaves the core end alone, so an access that has crossed runs once and whole. Requests while the register side sees the core in reset get ``reg_err`` at once. The minimum reset length covers the handshake's round trip (Review of release 1.3).
      - ``reset_core``, ``reset_reg``, ``reset_both``, in each phase of the handshake
    * - R4
      - Queue 9 has used index 100, shadow index 103 and walk position 112 in SRAM when a core reset comes. After it, heads leak, used and shadow slots pair wrongly, and enables come up at random from a random start state.
@@ -368,3 +368,78 @@ A review of release 1.2 found the three faults below.
      - low
      - The floorplan picture marks, for an ECO design, the cells that the final layout adds to the start's (1,268) and the nets whose routes differ from the start's (2,361), with the register block framed and a band 50 um wide along the stream edge. Fill and decap cells are left out, since the fill step places them anew.
      - ``make DESIGN=vtx4_eco1 floorplan-picture`` (runs/layout_vtx4_eco1.png, from run E6's final DEF)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 mends faults found at the ports by simulation: a chain waiting for a full lane held back every lane, the commit unit and the avail scheduler limited the rate with a few queues a lane, doorbell floods stopped the queues and the register port, a doorbell for a disabled queue made its set-up writes fail, a core reset could leave the register port stuck, a register reset could leave a ``Q_USED_INDEX`` write half done, and the used entry carried the chain length. The changed plan (Plan, Interface, Units, Commit and dirty logger) was then reviewed by working cases through it, with the findings below. Each was traced in the RTL before it was mended or answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 35 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - A frame request that its lane does not grant is withdrawn, so on a lane kept full by 64-row frames of two queues, a 65-row frame of a third queue never fits when room frees, and it and every later chain of its queue wait as long as the others stay busy.
+     - high
+     - FIX_X1
+     - ``merge`` (a 65-row frame and three more on a lane kept full, all sent within 4,000 cycles)
+   * - X2
+     - The throughput figure rests on a host that interleaves the beats of different IDs. A host that returns each burst whole, oldest first, feeds one lane at a time, and a lane takes one full beat every second cycle, so the stream gets about 30 to 34 bytes a cycle.
+     - high
+     - Not fixed in release 1.3. Plan, Throughput states the host behaviour that the figure assumes, and the lower rate with whole bursts. A lane write queue that writes up to six words a cycle into the six staging macros would give 48 bytes a cycle a lane, and is an architecture change for a later release.
+     - none
+   * - X3
+     - Eight used-index entries cover index-write responses up to about 230 cycles at one frame every 29 cycles, and the plan claimed 256. With every write response at 256 cycles, retirement is held to about one frame every 34 cycles.
+     - medium
+     - The plan and the commit specification now give the reach of twelve slots (about 330 cycles) and eight entries (about 230 cycles). Ten entries would cover 256 cycles but add cells to a design that is already over its starting utilization. The workload's responses, drawn from 64 to 256 cycles, stay inside on average.
+     - ``workload`` (full-ring phase)
+   * - X4
+     - Two prefetch-hit doorbells two cycles apart. The avail scheduler issues in the cycle of the second handshake, its read reaches the AR port first, and the second doorbell's descriptor read comes 8 cycles after its handshake.
+     - medium
+     - ``db_ready`` is registered and set only when a doorbell taken in the next cycle can issue at once: no scheduler issue or reserved cycle, no fill that could need the prefetch memory and no hold about to start. The scheduler issues only while ``db_ready`` is low, so its read reaches the AR port ahead of the next doorbell's. Interface, Doorbells gives the 6-cycle bound at the ports.
+     - ``latency`` (pairs of hits two cycles apart after a third queue's hit)
+   * - X5
+     - Interface, Resets said that the register reset clears its end of the handshake. Cleared toggles or request words would make the core run an access twice or with zeroed words, or take a stale acknowledge for the next request.
+     - medium
+     - Not a fault of the RTL. The register reset clears the port state, acknowledge and read data only, keeps the request toggle, the request words and both synchronizers, and never reaches the core end. A request is sent only when the synchronized acknowledge equals the request toggle. Interface and Plan, Resets now say so.
+     - ``reset_reg``, ``reset_both``
+   * - X6
+     - At the end of a core reset the flag that tells the register side and the cleared acknowledge toggle cross on separate synchronizers, so the register side could see the core up while its acknowledge copy is stale, and acknowledge a new request falsely.
+     - medium
+     - Not a fault of the RTL. The flag rises on the edge that clears the toggle or later, and a request is sent only when the synchronized acknowledge equals the request toggle, so the first request waits for the cleared toggle. Working it through showed that the minimum reset length must cover a request sent just before the register side sees the reset and its cleared toggle after it, four ``clk_core`` and four ``clk_reg`` periods (18.9 ns), which 20 ns covers. Interface, Resets states the rule for slower clocks.
+     - ``reset_core``, ``reset_both``
+   * - X7
+     - A doorbell for a queue whose enable is being written reads a stale held count, and its retire writes the count back after the enable cleared it, leaving the queue enabled with no heads.
+     - medium
+     - Not a fault of the RTL. The queue's enable rises a cycle after the enable write, and the read stage marks an operation whose queue meets the enable write as one for a disabled queue, so it writes nothing. Units, Avail fetch says so. No bench run makes the two meet.
+     - cycle trace only
+   * - X8
+     - A heads beat written from the fill register in a doorbell's read cycle is overwritten by the doorbell's retire with the stale count 14, so the queue waits for a fetch that is not in flight.
+     - medium
+     - Not a fault of the RTL. An operation that reads a held count of 14 or 15 is not active, takes no head, starts no fetch and writes no count, so the fill stands. A private run with an assertion on it met the case four times without a failure.
+     - ``stale``, ``workload``
+   * - X9
+     - The hold of ``db_ready`` after a scheduler candidate waited 15 cycles named no candidate, so the hold could last a read latency or the interface text was wrong.
+     - medium
+     - Interface, Doorbells lists every condition that holds ``db_ready`` low and when each ends. A candidate is a queue that the scheduler could serve in that cycle, so queues that wait for a walk context or an avail read tag do not count.
+     - ``stale``, ``latency``
+   * - X10
+     - The used entry's ``len`` is 0 while the packed shadow descriptor keeps the chain length, so the two copies of a completion differ.
+     - low
+     - Intended. ``len`` is 0 in the used ring because a transmit chain has no device-writable buffer, and Interface, Completions gives the shadow descriptor the chain length, which the hypervisor's ring uses.
+     - every run (the model checks both)
+   * - X11
+     - The frame request breaks the rule that a valid, once raised, is held until its transfer.
+     - low
+     - Units, Descriptor walk states the exception and the gap before the next request.
+     - ``merge``
+   * - X12
+     - The commit unit's trial synthesis predates twelve slots and eight entries, and the entry search is wider.
+     - low
+     - Commit and dirty logger, Size says so. The unit's timing is judged on the layout.
+     - layout slack (Runs, Release 1.3)
