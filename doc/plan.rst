@@ -171,7 +171,7 @@ On a miss the avail fetch reads ``idx`` and then the group of eight heads, which
 Descriptor walk
 ---------------
 
-The walk has eight chain contexts. Context c owns window entries 64c to 64c + 63 of the 512-entry window (two banks of 128-bit entries, four macros). A context is allocated to each head and reads the chain one descriptor a read, each a 64-byte beat with read ID 0x10 + c, of which it keeps the descriptor's 16 bytes. The next read reaches the AR port 5 cycles after a descriptor's beat. It follows ``NEXT`` until a descriptor without it, or until a drop condition. Only after the whole chain is in the window does it ask the queue's lane (``q mod LANES``) for a frame, and a context may ask only once every older context of the same queue has been granted. This keeps avail order within a queue, because a lane sends its frames in grant order. A request that its lane cannot grant at once is withdrawn and tried again after the other ready contexts, so a chain waits only for older chains of its own queue, never for another lane.
+The walk has eight chain contexts. Context c owns window entries 64c to 64c + 63 of the 512-entry window (two banks of 128-bit entries, four macros). A context is allocated to each head and reads the chain one descriptor a read, each a 64-byte beat with read ID 0x10 + c, of which it keeps the descriptor's 16 bytes. The next read reaches the AR port 5 cycles after a descriptor's beat. It follows ``NEXT`` until a descriptor without it, or until a drop condition. Only after the whole chain is in the window does it ask the queue's lane (``q mod LANES``) for a frame, and a context may ask only once every older context of the same queue has been granted. This keeps avail order within a queue, because a lane sends its frames in grant order. A request that its lane cannot grant at once is withdrawn and tried again after the other ready contexts, so a chain never waits for another lane. The first context withdrawn from a lane then holds the lane until it is granted, and no other context asks that lane meanwhile. Without the hold, smaller frames of other queues could take every row that comes free and pass a larger frame over for as long as they keep coming. A holder waits at most for the frames already in its lane to leave. The hold passes in round-robin order, so a ready context of a held lane waits for at most seven holds before its own.
 
 Once the lane has granted the frame, the context's descriptors are read back from the window and the buffer reads issued in chain order, split so that none crosses a multiple of the max-read-request size (``64 << CONTROL.mrrs``, at most 4 KB, so no read crosses a page either). The context is freed when its last descriptor has been read back, ahead of its last buffer reads. A single-descriptor chain's buffer read reaches the AR port 13 cycles after its descriptor's beat. The read path gives each buffer read one of 64 tags (IDs 0xC0 to 0xFF). Because a window share is static and a longer chain is dropped, a context never waits for window space held by another.
 

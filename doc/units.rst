@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-The top (``vtx``) connects the units below. Every signal is on ``clk_core`` unless it is named for ``clk_reg``. Every unit takes ``reset``, the synchronous core reset, active high, which is the inverse of the synchronized ``rst_core_n`` and asserts asynchronously. Handshakes are valid and ready, and a transfer happens in a cycle in which both are high. A valid, once raised, is held with its fields stable until the transfer. The top gates each ``valid`` and ``ready`` port output with a second copy of the core reset synchronizer (``u_port_reset_sync``), so units drive their port registers without that gating.
+The top (``vtx``) connects the units below. Every signal is on ``clk_core`` unless it is named for ``clk_reg``. Every unit takes ``reset``, the synchronous core reset, active high, which is the inverse of the synchronized ``rst_core_n`` and asserts asynchronously. Handshakes are valid and ready, and a transfer happens in a cycle in which both are high. A valid, once raised, is held with its fields stable until the transfer. The one exception is ``frame_valid`` from the walk to a lane, which is withdrawn when the lane does not grant it in time (see `Descriptor walk`_). The top gates each ``valid`` and ``ready`` port output with a second copy of the core reset synchronizer (``u_port_reset_sync``), so units drive their port registers without that gating.
 
 Widths and codes are in ``vtx_pkg``. The instance names of the macros are fixed, because the floorplan script finds them by name (see `Memories`_).
 
@@ -143,7 +143,9 @@ A context is allocated to each head and reads its chain one descriptor a read (t
    * - 5
      - next descriptor read at the AR port
 
-When the chain ends, the context asks the queue's lane (``q mod LANES``) for a frame with ``frame_*``. A context may ask only after every older context of the same queue has been granted, which keeps avail order within a lane. Ready contexts are picked round-robin, and the request is registered. ``frame_ready[lane]`` and ``frame_slot[lane]`` come from the lane in the same cycle. ``frame_rows`` is ``ceil(L / 16)``, ``frame_bytes`` the chain's byte count, and ``frame_drop`` asks for a completion without data (rows 0). The lane grants a request in the next cycle at the earliest, and the walk raises its next request two cycles after a grant, so it gets at most one frame every third cycle. A request that is not granted in its second cycle is withdrawn, and the next ready context is picked two cycles later, so a context waiting for room in a full lane holds back only the later contexts of its own queue.
+When the chain ends, the context asks the queue's lane (``q mod LANES``) for a frame with ``frame_*``. A context may ask only after every older context of the same queue has been granted, which keeps avail order within a lane. Ready contexts are picked round-robin, and the request is registered. ``frame_ready[lane]`` and ``frame_slot[lane]`` come from the lane in the same cycle. ``frame_rows`` is ``ceil(L / 16)``, ``frame_bytes`` the chain's byte count, and ``frame_drop`` asks for a completion without data (rows 0). The lane grants a request in the next cycle at the earliest, and the walk raises its next request two cycles after a grant, so it gets at most one frame every third cycle. A request that is not granted in its second cycle is withdrawn, so a context waiting for room in a full lane holds back only the later contexts of its own queue. The next request is raised two cycles after the last cycle of a withdrawn one at the earliest. A lane therefore sees ``frame_valid`` low for at least one cycle between two requests, and never grants on the fit that it registered for the previous one.
+
+The first context withdrawn from a lane holds that lane (``lane_held``, ``ask_holder``) until it is granted. No other context of a held lane is picked (``ask_barred``), so the holder waits at most for the frames already in the lane to leave, while the contexts of other lanes go on being picked and granted. ``ask_barred`` is registered from the next hold state, and a context takes its lane's bar from its allocation on. When a hold ends the pick resumes after the holder, so the next holder of the lane lies between the last one and any context left waiting, in context order. A ready context of a held lane therefore waits for at most seven holds before its own.
 
 After the grant the context's descriptors are read back from the window, at most one every third cycle, and each buffer is issued on ``dr_*`` in chain order, split at max-read-request boundaries (``64 << cfg_mrrs``). The first read of a buffer runs to the next boundary, and every later one but the last is a whole block.
 
