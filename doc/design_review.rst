@@ -386,7 +386,7 @@ Release 1.3 mends faults found at the ports by simulation: a chain waiting for a
    * - X1
      - A frame request that its lane does not grant is withdrawn, so on a lane kept full by 64-row frames of two queues, a 65-row frame of a third queue never fits when room frees, and it and every later chain of its queue wait as long as the others stay busy.
      - high
-     - FIX_X1
+     - The first context withdrawn from a lane holds that lane until it is granted, and every other context of that lane is left out of the pick meantime, while the other lanes go on. A holder waits at most for the frames already in its lane to leave (127 to 130 cycles from its first request in the case above, where two 64-row frames had to leave), and a ready context waits for at most seven holds ahead of it.
      - ``merge`` (a 65-row frame and three more on a lane kept full, all sent within 4,000 cycles)
    * - X2
      - The throughput figure rests on a host that interleaves the beats of different IDs. A host that returns each burst whole, oldest first, feeds one lane at a time, and a lane takes one full beat every second cycle, so the stream gets about 30 to 34 bytes a cycle.
@@ -431,7 +431,7 @@ Release 1.3 mends faults found at the ports by simulation: a chain waiting for a
    * - X10
      - The used entry's ``len`` is 0 while the packed shadow descriptor keeps the chain length, so the two copies of a completion differ.
      - low
-     - Intended. ``len`` is 0 in the used ring because a transmit chain has no device-writable buffer, and Interface, Completions gives the shadow descriptor the chain length, which the hypervisor's ring uses.
+     - Intended. ``len`` is 0 in the used ring because a transmit chain has no device-writable buffer. The packed descriptor is the hypervisor's own record, and Interface, Completions states that it keeps the chain length.
      - every run (the model checks both)
    * - X11
      - The frame request breaks the rule that a valid, once raised, is held until its transfer.
