@@ -3,6 +3,8 @@ Release 1.2
 
 Release 1.2 is ``vtx4`` with ECO 1, built as ``vtx4_eco1``. ECO 1 adds ``BYTE_COUNT`` at 0x02C, the count of bytes sent on the stream for the hypervisor's transmit statistics, and ``ID`` now reads 0x56540002 (Interface, Registers and Event counters). It is a functional ECO on release 1.1's routed layout: the RTL, bench and scripts of release 1.1 stay as they are, and ``make eco1`` rebuilds release 1.1's final layout, checks it against its checksums, and takes it through ECO 1 and the whole sign-off. ``make`` alone still builds release 1.1's ``vtx4``, and ``make DESIGN=vtx ...`` release 1.0.
 
+From release 1.3 on, ECO 1's counter is part of the RTL, and ``make`` no longer builds ``vtx4_eco1``. The commands in this note (``make eco1``, ``make DESIGN=vtx4_eco1 ...``, ``make eco1-trials``) run at commit "Give the two syntheses' latest paths in ECO 1's record as a table of their figures and gates...", whose Makefile still applies eco/ to release 1.1's RTL. eco/, flow/vtx4_eco1.mk and signoff/vtx4_eco1.toml stay in the tree for that commit.
+
 The change
 ----------
 

@@ -3,6 +3,8 @@ ECO 1: the byte counter on vtx4's layout
 
 ECO 1 adds ``BYTE_COUNT`` to ``vtx4`` as a functional ECO on release 1.1's routed layout (Interface, Registers and Event counters). The frozen RTL and scripts rebuild the start, and ``make eco1`` takes it through the ECO and the whole sign-off of ``vtx4_eco1``. Runs E1 to E4 were worked in the project's own checkout with seven threads. Run E5 is the whole run from a clean clone.
 
+From release 1.3 on, ECO 1's counter is part of the RTL, and ``make`` no longer builds ``vtx4_eco1``. The commands in this note (``make eco1``, ``make DESIGN=vtx4_eco1 ...``, ``make eco1-trials``) run at commit "Give the two syntheses' latest paths in ECO 1's record as a table of their figures and gates...", whose Makefile still applies eco/ to release 1.1's RTL. eco/, flow/vtx4_eco1.mk and signoff/vtx4_eco1.toml stay in the tree for that commit.
+
 The start
 ---------
 
