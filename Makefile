@@ -307,12 +307,12 @@ SLACK_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FLOW_SETTINGS) \
 slack: final
 	$(call stage,slack,$(SLACK_INPUTS),$(SLACK)/slack.txt,\
 		rm -rf $(SLACK) && mkdir -p $(SLACK) && \
-		$(foreach run,$(SLACK_RUNS),\
+		{ $(foreach run,$(SLACK_RUNS),\
 			$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=7_slack_$(subst :,_,$(run)) \
 				CORNERS=$(word 2,$(subst :, ,$(run))) VTX_SCAN_FREE=0 SLACK_MODE=$(word 1,$(subst :, ,$(run))) SLACK_LAYOUT=6_final \
 				SLACK_SDC=$(abspath $(SLACK_CONSTRAINTS))/vtx_$(word 1,$(subst :, ,$(run))).sdc \
 				SLACK_REPORT=$(abspath $(SLACK))/$(subst :,_,$(run)).txt > $(SLACK)/$(subst :,_,$(run)).log 2>&1 & ) \
-		wait && \
+		wait; } && \
 		cat $(SLACK)/*_*.txt > $(SLACK)/slack.tmp && \
 		[ $$(grep -vc ' scan_en:' $(SLACK)/slack.tmp) -eq $$(( 2 * $(words $(SLACK_RUNS)) )) ] && \
 		mv $(SLACK)/slack.tmp $(SLACK)/slack.txt)
