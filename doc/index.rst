@@ -11,6 +11,7 @@ vtx
    floorplan
    testbench
    integration
+   release_1.3
    release_1.2
    release_1.1
    release_1.0

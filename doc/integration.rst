@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Each design is handed to chip integration as a hard block with the top cell ``vtx``. Release 1.2, ``vtx4`` with ECO 1, is described in its own section below. ``make handoff`` writes the views of the default design, ``vtx4`` (release 1.1, four lanes, 38 macros), into ``build/vtx4/handoff``, and ``make DESIGN=vtx handoff`` those of ``vtx`` (release 1.0, three lanes) into ``build/vtx/handoff``, each from its final layout, and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
+Each design is handed to chip integration as a hard block with the top cell ``vtx``. Release 1.3, ``vtx4`` built anew with the mends of that release, is described in its own section below, after releases 1.1 and 1.2, which it replaces. ``make handoff`` writes the views of the default design, ``vtx4`` (release 1.3, four lanes, 38 macros), into ``build/vtx4/handoff``, and ``make DESIGN=vtx handoff`` those of ``vtx`` (three lanes, from the same RTL) into ``build/vtx/handoff``, each from its final layout, and then reads every view back (``make handoff-check`` repeats the read-back alone). ``make handoff HANDOFF_RESULTS=DIR`` takes the views from a copy of a results folder instead, without running the flow. The folder must hold ``6_final.odb``, ``.def``, ``.gds``, ``.v``, ``.spef`` and ``scan_chains.txt``.
 
 The views, the clocks and budgets, the way the stand-alone constraints and the models are made, the power grid and the scan procedure are the same for both designs, and the sections below give them with ``vtx``'s figures from run M. Section vtx4, release 1.1 gives every figure of ``vtx4`` from its release run, run 4E, and what the chip must check in its flat timing.
 
@@ -300,7 +300,7 @@ On ``clk_core``, chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 2,699 flops each and in
 vtx4 with ECO 1, release 1.2
 ----------------------------
 
-Release 1.2 is ``vtx4`` with ECO 1, built as ``vtx4_eco1``. ``make DESIGN=vtx4_eco1 handoff`` writes its views into ``build/vtx4_eco1/handoff`` under the same file names and top cell, and reads them back with the same checks, which all passed (runs/signoff/run_e5_handoff.log). For the chip:
+Release 1.2 is ``vtx4`` with ECO 1, built as ``vtx4_eco1`` at the last commit that builds ECO 1 (Release 1.2). There ``make DESIGN=vtx4_eco1 handoff`` writes its views into ``build/vtx4_eco1/handoff`` under the same file names and top cell, and reads them back with the same checks, which all passed (runs/signoff/run_e5_handoff.log). For the chip:
 
 - Nothing changed at the ports, pins or outline: the same 2,007 signal pins on the same layers, edges and places, the same supply straps, the same die and notch. Sign-off's ``frozen`` check holds ports, pins, pin order, outline, placement and clock tree to release 1.1's layout, and only the new flops join the clock tree.
 - ``ID`` reads 0x56540002, and ``BYTE_COUNT`` at 0x02C is new (Interface, Registers and Event counters). Software that matches release 1.1's ID must accept the new value.
@@ -349,6 +349,34 @@ Release 1.2 is ``vtx4`` with ECO 1, built as ``vtx4_eco1``. ``make DESIGN=vtx4_e
 
   The longest chain takes 2,729 shifts, and ``scan_en`` reaches 41,101 SE pins.
 - Hold at FF through each interface's ports, by the flow's timer on the final SPEF, is at least 6.4 ps (register inputs) on the inputs and 18.9 ps on the outputs (runs/signoff/run_e5_trace_hold.txt). The checks that the chip must make in flat timing are those of release 1.1.
+
+vtx4, release 1.3
+-----------------
+
+Release 1.3 is ``vtx4`` built anew from synthesis with the mends of Release 1.3. ``make handoff`` writes its views, and those of run 4F's layout were written and read back with every check passed (runs/signoff/run_4f_handoff.log). For the chip:
+
+- The outline and notch are release 1.1's, and the 38 macros, the 2,007 signal pins and the supply straps (76 shapes a rail on M7) are placed by the same scripts on it. The pins run on the west edge (583), the south strip (144) and the notch's vertical (607) and horizontal (673) edges, in the order of Outline and pins.
+- At the ports, the used entry's ``len`` is 0, ``db_ready`` is a register that is high only when a doorbell can issue in the next cycle, the register side learns of a core reset up to four ``clk_reg`` cycles late, a register reset no longer reaches the core, and each reset stays low for at least four ``clk_core`` and four ``clk_reg`` periods and 20 ns (Release 1.3, Changes at the ports). ``ID`` reads 0x56540003.
+- The timing models, netlist, SPEF, GDS and scan order are new and replace release 1.1's and 1.2's. The clock arrivals that the stand-alone SDC files fold into the port delays are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` early, late
+     - ``clk_reg`` early, late
+   * - SS (``*_slow.sdc``)
+     - 276.386, 327.313 ps
+     - 83.807, 99.417 ps
+   * - FF (``*_fast.sdc``)
+     - 173.183, 201.329 ps
+     - 47.566, 55.734 ps
+
+- Timed without common path pessimism removal, every port gives the same slack with the stand-alone file as with the mode file. With it, the stand-alone file lacks up to 21.6 ps of the mode file's clock path credit at SS and 10.0 ps at FF, and is never higher. Both shift files time ``scan_en``: setup +5,029.5 ps at SS and hold +41.8 ps at FF stand-alone.
+- Read into a one-instance top with the stand-alone SDC, the timing models give setup slacks at SS from 14.9 ps below (``m_axi_arready``) to 267.6 ps above (``rst_core_n``) the layout's, and hold slacks at FF from 0.5 ps below (``reg_addr[2]``) to 10.8 ps above (``m_axi_arready``).
+- Sign-off reads setup at SS +21.7 ps and hold at FF +6.0 ps on the block alone, output setup +91.3 ps and output hold +47.9 ps. The workload's power at TT is 157.3 mW, 58.8 mW of it in the macros, and the drop is 2.02% on VDD and 2.29% on VSS (an estimate) on the bump grid of vtx4, release 1.1.
+- On ``clk_core`` the 15 chains hold 2,777 or 2,778 flops each, and chain 15 on ``clk_reg`` holds 87 and inverts. Unloading the longest chain takes 2,778 shifts, and ``scan_en`` reaches 42,198 SE pins. ``scan_chains.txt`` gives the order.
+- The chip must check in its flat timing what section vtx4, release 1.1 lists, with this release's figures.
 
 Open items
 ----------

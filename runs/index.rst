@@ -394,3 +394,42 @@ The runs of ``vtx4_eco1``, ECO 1 on the start that ``make DESIGN=vtx4 final`` re
      - not read
      - not read
      - ECO 1
+
+Release 1.3
+-----------
+
+The runs of ``vtx4`` at release 1.3's RTL, on the fixed outline, with seven threads for the flow. The columns are those above. The record is Release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 4F trial
+     - project copy with the seven mends and before the review's, ``make DESIGN=vtx4 final``, the floorplan kept in the fixed outline
+     - GDS, slack script, floorplan check
+     - +21.1 (placed +12.9)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - not read (63.40% starting utilization)
+     - Release 1.3
+   * - 4F
+     - clean clone at commit "Merge remote-tracking branch 'walk2/trial' into trial", ``make signoff``, the release run
+     - GDS, whole sign-off (SIGNOFF PASS, 28 checks), own checks passed, hand-off
+     - +16.1, sign-off +21.7 (placed +15.3)
+     - 0
+     - +6.2, sign-off +6.0
+     - 0
+     - 0
+     - 44,543 (final, from sign-off's cell area 28,451 and macros 16,091)
+     - Release 1.3

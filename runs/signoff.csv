@@ -20,27 +20,29 @@ vtx,setup_slack_ns,0.015238
 vtx,synth_cells,122944
 vtx,timed_endpoints,186922
 vtx,wire_length_um,1.44223e+06
-vtx4,bench_cycles,260281
+vtx4,bench_cycles,401104
 vtx4,bench_db_to_ar_cycles,6
+vtx4,bench_full_ring_bytes_per_cycle,43
 vtx4,bench_merge_bytes_per_cycle,62.5
 vtx4,bench_merge_ideal_bytes_per_cycle,62.5
-vtx4,bench_stream_bytes_per_cycle,42.3
-vtx4,bench_sustain_end_ns,148914
-vtx4,bench_sustain_start_ns,142283
-vtx4,cell_area_um2,27211.4
+vtx4,bench_spread_bytes_per_cycle,43.54
+vtx4,bench_stream_bytes_per_cycle,43
+vtx4,bench_sustain_end_ns,148639
+vtx4,bench_sustain_start_ns,142191
+vtx4,cell_area_um2,28451.3
 vtx4,core_area_um2,82448.2
 vtx4,die_area_um2,85102.9
-vtx4,excepted_endpoints,123339
+vtx4,excepted_endpoints,126932
 vtx4,exceptions,15
-vtx4,hold_slack_ns,0.005423
+vtx4,hold_slack_ns,0.005982
 vtx4,max_delays_ns,10.714
 vtx4,merge_efficiency,1
 vtx4,period_ns,0.714
-vtx4,power_mw,150.563
-vtx4,setup_slack_ns,0.018625
-vtx4,synth_cells,140179
-vtx4,timed_endpoints,215737
-vtx4,wire_length_um,1.6482e+06
+vtx4,power_mw,157.339
+vtx4,setup_slack_ns,0.021704
+vtx4,synth_cells,149048
+vtx4,timed_endpoints,221700
+vtx4,wire_length_um,1.63946e+06
 vtx4_eco1,bench_cycles,260550
 vtx4_eco1,bench_db_to_ar_cycles,6
 vtx4_eco1,bench_merge_bytes_per_cycle,62.5

@@ -1,71 +1,74 @@
 # vtx: virtio-net transmit engine
 
-`vtx` takes transmit doorbells for 256 split virtqueues, walks their descriptor chains, reads frame data over a 512-bit AXI4 master, strips the virtio-net header, inserts the partial checksum and sends whole frames on a 512-bit AXI4-Stream. For each frame it writes the used entry, the packed shadow entry and the dirty-bitmap entries. The released design is `vtx4`, release 1.1: four lanes and 38 SRAM macros, closed flat on ASAP7 cut to seven metal layers at 1.4 GHz, on a 412.56 x 206.28 um outline with the host-DMA notch at the top right. It is the default design. `vtx`, release 1.0, is the same RTL at three lanes and builds with `DESIGN=vtx`.
+`vtx` takes transmit doorbells for 256 split virtqueues, walks their descriptor chains, reads frame data over a 512-bit AXI4 master, strips the virtio-net header, inserts the partial checksum and sends whole frames on a 512-bit AXI4-Stream. For each frame it writes the used entry, the packed shadow entry and the dirty-bitmap entries. The released design is `vtx4`, release 1.3: four lanes and 38 SRAM macros, closed flat on ASAP7 cut to seven metal layers at 1.4 GHz, on a 412.56 x 206.28 um outline with the host-DMA notch at the top right. It is the default design. `vtx` is the same RTL at three lanes and builds with `DESIGN=vtx`.
 
-![floorplan of vtx4, run 4E: macros, notch, pin strips and straps](runs/layout_vtx4.png)
+![floorplan of vtx4, run 4F: macros, notch, pin strips and straps](runs/layout_vtx4.png)
 
-The picture is drawn by `make floorplan-picture` from run 4E's final DEF, and [runs/routed_vtx4.png](runs/routed_vtx4.png) shows the routing.
+The picture is drawn by `make floorplan-picture` from run 4F's final DEF, and [runs/routed_vtx4.png](runs/routed_vtx4.png) shows its routing.
 
 ## Targets and results
 
-Every figure is from run 4E, `make DESIGN=vtx4 signoff` from a clean clone at commit "Offer a second place for the avail macro (AVAIL_PLACE = context) and report the fan-out on the placed layout". The release notes, [Release 1.1](doc/release_1.1.rst), give the check behind each figure and the project scripts' own readings.
+Every figure is from run 4F, `make signoff` from a clean clone at commit "Merge remote-tracking branch 'walk2/trial' into trial" (the release 1.3 RTL), unless the row says otherwise. The release notes, [Release 1.3](doc/release_1.3.rst), and the run record, [Release 1.3](runs/release_1_3.rst), give the check behind each figure.
 
-| Target | Limit | Run 4E |
+| Target | Limit | Run 4F |
 |---|---|---|
-| Stream throughput | >= 35.8 B/cycle | 42.3 B/cycle |
+| Stream throughput | >= 35.8 B/cycle | 43.0 B/cycle, the lower of the spread and full-ring phases |
 | Merge efficiency | >= 0.98 | 1.000 |
 | Doorbell to first descriptor read | <= 6 cycles | 6 |
-| Setup at SS, 714 ps, 21 ps uncertainty | >= 0 | +18.6 ps |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | +5.4 ps at FF (`m_axi_rdata[427]`), +15.6 ps at SS |
-| Register clock | 250 MHz, asynchronous | timed at 4.0 ns, the crossings check passed |
-| Scan shift | 100 MHz | setup +370.5 ps, hold +5.4 ps, 16 of 16 chains shift |
-| Port budgets | AXI4 285 ps, doorbell 320 ps, stream 357 ps, register port 1.8 ns | every port timed, output setup +102.5 ps, output hold +47.9 ps |
-| Placed setup at SS, ideal clocks | >= -36 ps | +12.7 ps |
+| Setup at SS, 714 ps, 21 ps uncertainty | >= 0 | +21.7 ps (slack script +16.1 ps) |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | +6.0 ps at FF (a scan path in the commit unit), +11.0 ps at SS |
+| Register clock | 250 MHz, asynchronous | timed at 4.0 ns, the crossings check passed with each reset's entry narrowed to its own synchronizers |
+| Scan shift | 100 MHz | setup +380.8 ps, hold +6.0 ps, `scan_en` timed into 42,198 SE pins, 16 of 16 chains shift |
+| Port budgets | AXI4 285 ps, doorbell 320 ps, stream 357 ps, register port 1.8 ns | every port timed, output setup +91.3 ps, output hold +47.9 ps |
+| Placed setup at SS, ideal clocks | >= -36 ps | +15.3 ps |
 | Outline | 2:1, notch 40% x 50% at top right | 412.56 x 206.28 um, notch from (247.536, 103.14) um |
 | Die area | <= 85,103 um2 | 85,102.9 um2 |
-| Starting utilization | 62% | 61.83% |
-| SLVT share | <= 28% of cells | 10.0% |
+| Starting utilization | 62% | 63.38%, listed as open |
+| SLVT share | <= 28% of cells | 11.4% |
 | Signal layers | M2 to M7 | no wire shape off M2 to M7 |
 | Strap shares | M7 <= 30%, M6 <= 20% of tracks | 20.2%, 10.8% |
 | GDS layers | no M8, M9, V7 or V8 | none |
-| Static IR drop | <= 2.5% a rail | VDD 1.98%, VSS 2.22% (estimate) |
+| Static IR drop | <= 2.5% a rail | VDD 2.02%, VSS 2.29% (estimate) |
+| Power, workload at TT | | 157.3 mW, 58.8 mW of it in the macros (estimate) |
 | Macros | 38 | 38 |
-| Placed cells | about 78,000 | 139,860 in sign-off's count, 168,037 final |
-| Coverage, lines and branches | >= 90% | 99.91%, 99.91% |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 |
+| Placed cells | about 78,000 | 148,656 in sign-off's count, 175,613 final |
+| Coverage, lines and branches | >= 90% | 99.71%, 99.83% |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 |
 | DRC, LVS, router | 0 | 0 |
-| Port buffers | every port buffered | 0 ports meet logic unbuffered |
-| Final netlist against RTL | proved | proved |
+| Final netlist against RTL | proved | proved (sign-off's `equiv`, 41,757 of 41,757 registers; the project's proof passed in 36 s) |
 | Control outputs after reset | none unknown | 19 of 19 known |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed |
 
 ## Status
 
-**Release 1.1 is signed off.** Run 4E rebuilt every stage from synthesis to the GDS and gave SIGNOFF PASS in one whole run, and every project check passed after it ([Release sign-off of vtx4](runs/vtx4_release.rst)). `make DESIGN=vtx4 handoff` wrote the hand-off views from its layout and read each one back ([Integration](doc/integration.rst)).
+**Release 1.3 is signed off.** Run 4F rebuilt every stage of `vtx4` from synthesis to the GDS at release 1.3's RTL and ran the whole sign-off and the project's checks ([Release 1.3](runs/release_1_3.rst)). `make handoff` wrote the hand-off views from its layout and read each one back ([Integration](doc/integration.rst), vtx4, release 1.3).
 
-Closed: sizing, the outline and its goal, the floorplan, setup and hold in both modes at both corners, the port budgets, IR drop, DRC and LVS, the proof of the final netlist, every project check and the hand-off views. The review of run 4B is settled ([Design review](doc/design_review.rst), Review of run 4B).
+Release 1.3 mends seven faults found at the ports, each with a bench test that failed before its mend: the stream rate with a few queues a lane and rings kept full, a chain waiting for a full lane that held back every lane, doorbell floods that stopped the queues and the register port, a doorbell that made a disabled queue's set-up writes fail, a core reset that could leave the register port stuck, a register reset that could leave a `Q_USED_INDEX` write half done, and the used entry's length, now 0. The changed plan was reviewed, and the review's two faults in the RTL are mended with tests of their own ([Design review](doc/design_review.rst), Review of release 1.3). ECO 1's byte counter is now part of the RTL, and `ID` reads 0x56540003.
 
-Open, with their figures in [signoff/pending](signoff/pending):
+Closed: the seven faults and the review's findings but X2, setup and hold in both modes at both corners, the port budgets, IR drop, DRC and LVS, the crossings with each reset's entry narrowed to its own synchronizers, the proof of the final netlist, the project's checks and the hand-off views.
 
+Open, with their figures in [signoff/pending](signoff/pending) where they are listed:
+
+- `utilization-vtx4` and `utilization-vtx`: the starting utilization is 63.38% (`vtx`: 63.53%) against the specified 62%. The outlines are frozen by their die-area goals, and release 1.3's mends added about 1,000 um2 of cells, most of it in the commit unit.
+- The throughput figure assumes a host that interleaves the read beats of different IDs (Plan, Throughput). A host that returns each burst whole gets 34.4 B/cycle at four lanes and 33.8 at three ([Design review](doc/design_review.rst), X2), and eight used-index entries cover write responses up to about 230 cycles at the port rate (X3).
+- Hold at FF is met by 6.0 ps, so the chip must check the block's input hold in flat timing (Integration, vtx4, release 1.3).
+- Four mutants of the draw survived, at its bar of 26 of 30: one in the avail unit's new doorbell gate (`fill_ahead` stuck at 1), one in its queue compare (`at_or_after`), one in the walk's new lane hold (`ask_withdrawn` stuck at 1 in the holder's next state) and one bit of a dirty-logger slot. The check passed, and the survivors have no better test yet.
 - `mutants-lane`: sign-off's mutant check reads the lane's variable-position byte store as zero, so the lane stays out of the draw. This is a tool limit, and the bench's `chains` run stands in.
-- `mutants-seed2`: a second mutant draw catches 25 of 30, one under its bar. The two survivors that no bench test can reach are proved to change no output, one of them under AXI4 read order, but the check's own proof counts both.
-- Hold at FF is met by 5.4 ps at an AXI4 read-data input, so the chip must check its input hold in flat timing (Integration, vtx4, release 1.1).
+- `mutants-seed2`: a second mutant draw caught 25 of 30 at release 1.1, one under its bar, and was not drawn again at release 1.3.
+- The `reset_core` run fails with `+seed=2` on both designs, because the bench can lower the core reset on a `clk_core` edge, which its own check of the port gates does not allow for. The released runs use seed 1.
+- `vtx` at three lanes has no whole sign-off at release 1.3's RTL. Its steps of the test command passed at the release commit: sign-off's lock, design, bench, coverage and mutants, slack (setup +21.1 ps at SS, hold +6.1 ps at FF), the equivalence proof, early sign-off and the layout and netlist checks.
+- No bench run reaches the refusal of a register request that waits for the core when the register side sees a core reset (rtl/vtx_regs.sv, lines 144 to 147, uncovered in run 4F). The mend of the stuck register port rests there on the crossing check and on reasoning.
 - Placed cells are about twice the plan's 78,000 ([Sizing by the first syntheses](runs/sizing.rst)).
 - `signoff run --release` was not run.
 
-**Release 1.2, ECO 1, is built and handed off, and not signed off: no checker proves its netlist equal to its RTL.** `vtx4_eco1` is `vtx4` with a transmitted-byte counter, `BYTE_COUNT` at 0x02C, added as a functional ECO on release 1.1's routed layout; `ID` reads 0x56540002 ([Release 1.2](doc/release_1.2.rst), [ECO 1](runs/eco1.rst)). `make eco1` rebuilds release 1.1's layout, checks it against its checksums and takes it through the ECO and the whole sign-off. Run E6, that command from a clean clone at commit "Try sign-off's two tool-limited checks again: the lane still reads byte 603 as 0x00...", gave `SIGNOFF OPEN vtx4_eco1: 29 passed; open: equiv` in 9,525 s of sign-off, with `frozen`, the four ECO goals and five faults of the project's own checks read and passed, setup +9.8 ps at SS and hold +6.1 ps at FF, IR drop 2.25% and mutants 28 of 30 with the counter in the draw. Every cell of the start kept its place and size: 1,268 cells were added and 220 removed, and 2,581 nets were routed again ([the ECO's cells and rerouted nets](runs/layout_vtx4_eco1.png)). The project's layout and netlist checks passed on its layout, and its hand-off views were written and read back. Run E5, at an earlier commit, built the same netlist and DEF byte for byte and gave the same figures, with `equiv` failing before its row was listed. Open for release 1.2:
-
-- `vtx4_eco1:equiv:registers`: sign-off's equivalence check leaves 264 lane registers undecided against the patched synthesis, whose lanes are built another way than the start's. The cause is the project's flat netlist: any change of `vtx4`'s text redraws nearly the whole synthesis (93.6% of the registers' cones differ, 90.4% for a change of `ID` alone). Three attempts at that cause, judged on the syntheses, could not serve an ECO on release 1.1's layout; synthesis with the units kept, which left every unchanged unit byte for byte, is the fix for the next base release ([ECO 1](runs/eco1.rst), The equivalence miss at its cause). Those registers keep the start's cones gate for gate (`make same-cones`), and sign-off's `rtl` check passed.
-- `equiv-eco1`: the project's own proof of the ECO netlist gets no answer, for the same cause (tried with each synthesis's hints and with both, up to 3,600 s).
-
-Release 1.0, `vtx`, was signed off by run M at commit "Centre the macro clock buffers on their channel's strap pair", and again with its changed inputs by run U at the release 1.1 commit ([Release 1.0](doc/release_1.0.rst)).
+Release 1.2 (`vtx4` with ECO 1 on release 1.1's layout) was handed off and not signed off, since no checker proved its netlist equal to its RTL ([Release 1.2](doc/release_1.2.rst)). Its rows `vtx4_eco1:equiv:registers` and `equiv-eco1` stay in signoff/pending for that release. ECO 1's scripts and patches (eco/, flow/vtx4_eco1.mk, signoff/vtx4_eco1.toml, the trial patches in runs/eco1_trials) stay in the tree outside the build and CI, and run with `make eco1` at commit "Give the two syntheses' latest paths in ECO 1's record as a table of their figures and gates...". Release 1.1 was signed off by run 4E, and release 1.0, `vtx`, by runs M and U ([Release 1.1](doc/release_1.1.rst), [Release 1.0](doc/release_1.0.rst)).
 
 RTL freeze is at commit "Count every read error and run a second flush for a request made during one". From there an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Build and test
 
-Test command: `make test` (CI). For each design it runs the flow to the final layout, slack in both modes and corners, the equivalence proof, early sign-off and the project's layout checks, with sign-off's lock, design and bench checks. ECO 1 starts as soon as `vtx4`'s layout is routed, beside `vtx4`'s checks of it, with its lock, design and bench checks, its slack and the proof of its netlist as a listed miss. A dry run from a clean clone at commit "Record the cause of ECO 1's equivalence miss..." (empty HOME, build/ on an empty folder) passed all 20 steps in 1,807 s, 7 s over the aim of 30 minutes, with ECO 1's part last to end. The listed proof gets 300 s of that, since it gave no answer in 900 s or 3,600 s, and the whole sign-off keeps its 900 s. Before ECO 1 started early and the proof was cut, the command took 49 minutes.
+Test command: `make test` (CI). For each design it runs the flow to the final layout, slack in both modes and corners, the equivalence proof, early sign-off and the project's layout and netlist checks, with sign-off's lock, design and bench checks, and coverage and mutants on `vtx`: nine steps a design, both designs side by side. It has not been timed from a clean clone at release 1.3's commit. Its `vtx` part took 2,569 s beside run 4F's flow and failed only its slack step, on a race in the slack recipe that is now mended, and passed that step alone afterwards; `vtx4`'s steps ran within run 4F and as early sign-off on its placed layout.
 
-Both designs are built from the same RTL, each with its lane count in config/, its flow settings in flow/DESIGN.mk and its sign-off configuration in signoff/DESIGN.toml. `make signoff` rebuilds the default design to GDS and runs the whole sign-off and the project's checks. For `vtx4` this takes about 2.5 hours at three sign-off jobs and about 28 GB, alone on the machine. `make handoff` writes the hand-off views, and `DESIGN=vtx` selects release 1.0's design.
+Both designs are built from the same RTL, each with its lane count in config/, its flow settings in flow/DESIGN.mk and its sign-off configuration in signoff/DESIGN.toml. `make signoff` rebuilds the default design to GDS and runs the whole sign-off and the project's checks. For `vtx4` this took 13,541 s (3.8 hours) with a peak of 28.9 GB in run 4F at three sign-off jobs, beside other runs for its first hour. `make handoff` writes the hand-off views, and `DESIGN=vtx` selects the three-lane design.
 
 The sign-off is the installed `signoff` command. The other tools, their versions and the step that each runs are listed in [tools/README.rst](tools/README.rst). Documents are in [doc/](doc/) and run records in [runs/](runs/).
