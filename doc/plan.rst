@@ -171,7 +171,7 @@ A doorbell moves D forward only when ``(X - D) mod 65536`` lies between 1 and th
 
 A prefetch hit happens when the guest publishes entries ahead of its doorbells, so that the queue's next head is already held when the doorbell arrives. On a hit the first descriptor read must be at the AR port within 6 cycles of the doorbell handshake. Four of those cycles are fixed registers (the doorbell port register, the SRAM address, the SRAM output register and the AR port register). The index check, head select and the carry-select add of table base + 16 x head therefore share one cycle, and the walk's context allocation and the read path's arbitration register share the next. Those two cycles also carry the distance from the south-edge doorbell pins to the AR pins on the notch. The cycle table is in Unit interfaces, Avail fetch.
 
-On a miss the avail fetch reads ``idx`` and then the group of eight heads, which costs two memory round trips. With the AR channel idle, the ``idx`` read reaches the AR port 7 cycles after the doorbell, the heads read 8 cycles after the ``idx`` beat, and the first descriptor read 9 cycles after the heads beat. The ``idx`` beat waits one cycle in an index register for its tag's fields, which keeps the tag select off the count adders. A miss therefore takes 24 cycles plus two read latencies. The stages are listed in Unit interfaces, Avail fetch.
+On a miss the avail fetch reads ``idx`` and then the group of eight heads, which costs two memory round trips. With the AR channel idle, the ``idx`` read reaches the AR port 7 cycles after the doorbell, the heads read 8 cycles after the ``idx`` beat, and the first descriptor read 11 cycles after the heads beat. The ``idx`` beat waits one cycle in an index register for its tag's fields, which keeps the tag select off the count adders. A miss therefore takes 26 cycles plus two read latencies. The stages are listed in Unit interfaces, Avail fetch.
 
 Descriptor walk
 ---------------

@@ -108,9 +108,9 @@ On a miss the decide stage starts a fetch, which reads the ring's ``idx`` and th
      - 8
    * - heads beat at the R port
      - first descriptor read at the AR port
-     - 9
+     - 11
 
-So on a miss the first descriptor read reaches the AR port 24 cycles after the doorbell, plus two read latencies (AR handshake to R handshake).
+So on a miss the first descriptor read reaches the AR port 26 cycles after the doorbell, plus two read latencies (AR handshake to R handshake).
 
 - ``avail_busy`` is high, one cycle after ``busy_queue`` changes, while the queue named by ``busy_queue`` has an avail read in flight, a heads row in the fill register, or a word write in the retire stage or the deferred register. An operation of a disabled queue writes nothing, so a doorbell for it does not count.
 - ``avail_error_valid`` flags a queue whose avail read returned an error. Its held count goes to 15, and the queue takes no more heads until ``enable_set`` clears the count, that is until it is enabled again.
