@@ -69,7 +69,7 @@ Open
 ----
 
 - ``utilization-vtx4`` and ``utilization-vtx``: the starting utilization is 63.38% (``vtx``: 63.53%) against the specified 62%, because the outlines are frozen by their die-area goals and the mends added about 1,000 um2 of cells (Runs, Release 1.3, Outline and utilization).
-- The throughput figure assumes a host that interleaves the read beats of different IDs. A host that returns each burst whole gets 34.4 bytes a cycle at four lanes and 33.8 at three (Design review, X2). Eight used-index entries cover write responses up to about 230 cycles at the port rate (X3).
+- The throughput figure assumes a host that interleaves the read beats of different IDs. A host that returns each burst whole, the oldest ready burst first, gets 32.0 bytes a cycle at four lanes and at three (Design review, X2). Eight used-index entries cover write responses up to about 230 cycles at the port rate (X3).
 - ``vtx`` at three lanes has no whole sign-off at this RTL. Its steps of the test command passed at the release commit.
 - The ``reset_core`` run fails with ``+seed=2``, because the bench can lower the core reset on a ``clk_core`` edge, which its check of the port gates does not allow for.
 - ``mutants-lane`` (tool) and ``mutants-seed2`` carry over from release 1.1, and the placed cells stay at about twice the plan's 78,000.

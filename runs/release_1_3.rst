@@ -73,7 +73,7 @@ The rate of the full-ring traffic was measured with a private copy of the worklo
 
 The last two only work together. The scheduler's pointer went back to queue 0 whenever no queue was eligible, which is most cycles while the walk is full, so freed walk contexts went to the lowest queues (399, 85, 169 and 313 grants on the four lanes). With fair grants every frame of interleaved queues becomes a batch of its own, and six batch slots held for a write latency of up to 256 cycles posted a batch only every 43 cycles or so. Fair grants alone gave 21.6 bytes a cycle.
 
-Read tags and the AR rate are not limits here: 25 of 64 read tags are busy on average, and about 0.18 reads a cycle are issued. A host that returns each burst whole, oldest first, still gets 34.4 bytes a cycle at four lanes and 33.8 at three, because a lane takes one full beat every second cycle and the shared skid holds every lane behind a busy one. This is open (Design review, X2), and Plan, Throughput states the host behaviour behind the figure.
+Read tags and the AR rate are not limits here: 25 of 64 read tags are busy on average, and about 0.18 reads a cycle are issued. A host that returns each burst whole, the oldest ready burst first, gets 32.0 bytes a cycle at four lanes and at three, because a lane takes one full beat every second cycle and the shared skid holds every lane behind a busy one. This is open (Design review, X2), and Plan, Throughput states the host behaviour behind the figure.
 
 Outline and utilization
 -----------------------

@@ -50,7 +50,7 @@ Closed: the seven faults and the review's findings but X2, setup and hold in bot
 Open, with their figures in [signoff/pending](signoff/pending) where they are listed:
 
 - `utilization-vtx4` and `utilization-vtx`: the starting utilization is 63.38% (`vtx`: 63.53%) against the specified 62%. The outlines are frozen by their die-area goals, and release 1.3's mends added about 1,000 um2 of cells, most of it in the commit unit.
-- The throughput figure assumes a host that interleaves the read beats of different IDs (Plan, Throughput). A host that returns each burst whole gets 34.4 B/cycle at four lanes and 33.8 at three ([Design review](doc/design_review.rst), X2), and eight used-index entries cover write responses up to about 230 cycles at the port rate (X3).
+- The throughput figure assumes a host that interleaves the read beats of different IDs (Plan, Throughput). A host that returns each burst whole, the oldest ready burst first, gets 32.0 B/cycle at four lanes and at three ([Design review](doc/design_review.rst), X2), and eight used-index entries cover write responses up to about 230 cycles at the port rate (X3).
 - Hold at FF is met by 6.0 ps, so the chip must check the block's input hold in flat timing (Integration, vtx4, release 1.3).
 - Four mutants of the draw survived, at its bar of 26 of 30: one in the avail unit's new doorbell gate (`fill_ahead` stuck at 1), one in its queue compare (`at_or_after`), one in the walk's new lane hold (`ask_withdrawn` stuck at 1 in the holder's next state) and one bit of a dirty-logger slot. The check passed, and the survivors have no better test yet.
 - `mutants-lane`: sign-off's mutant check reads the lane's variable-position byte store as zero, so the lane stays out of the draw. This is a tool limit, and the bench's `chains` run stands in.
